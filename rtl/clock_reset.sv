@@ -40,9 +40,22 @@ module clock_reset (
 
   always_ff @(posedge clk) begin
     reset_stage1_n     <= core_sync_n;
-    reset_stage2_n     <= {8{reset_stage1_n}};
-    reset_stage2_top_n <= reset_stage1_n;
     reset_stage3_top_n <= reset_stage2_top_n;
+  end
+
+  // Synthesis merges equal registers, and merged, one stage-2 register drove
+  // the resets of all eight partitions across the die. Each copy is kept so
+  // that it can stand beside its own partition.
+  for (genvar p = 0; p < 8; p++) begin : g_port_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_stage2_n[p] <= reset_stage1_n;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_stage2_top_n <= reset_stage1_n;
   end
 
   assign port_rst_n   = reset_stage2_n;

@@ -73,12 +73,76 @@ set scheduler [unit_members {g_scheduler*.u_drr u_credit_table u_quanta_timebase
 set half [expr {[region_width $scheduler 40.0] / 2}]
 unit_region scheduler $scheduler [expr {$die_width / 2 - $half}] [expr {$die_width / 2 + $half}]
 
+# partition reset registers
+# Each partition's stage-2 reset register stands in the strip's bottom row
+# above the partition's reset pin during global placement, so that the
+# register-to-pin wire is short and the long wire lies on the stage-1 to
+# stage-2 path, which has the whole cycle. Global placement would otherwise
+# leave them anywhere along the line from stage 1 to the pin. They are
+# released for legalization.
+set held_resets {}
+foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "pfc_port" ? [$inst getName] : [continue]}}]] {
+  set port [$block findInst $inst]
+  set pin [$port findITerm rst_n]
+  # The flops drive QN, so an inverter or a buffer can stand between the
+  # register and the pin: those are held with it.
+  set chain {}
+  set net [$pin getNet]
+  for {set level 0} {$level < 4} {incr level} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend chain $driver
+    if {[[$driver getMaster] isSequential]} {
+      break
+    }
+    set inputs [lmap iterm [$driver getITerms] {
+      expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $inputs] != 1} {
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  if {$chain eq "" || ![[[lindex $chain end] getMaster] isSequential]} {
+    puts "Error: the reset pin of $inst is not driven by a register through buffers"
+    exit 1
+  }
+  lassign [$pin getAvgXY] found x y
+  if {!$found} {
+    puts "Error: the reset pin of $inst has no shape"
+    exit 1
+  }
+  foreach cell $chain {
+    if {$cell in $held_resets} {
+      puts "Error: [$cell getName] drives the resets of more than one partition"
+      exit 1
+    }
+    set cell_x [expr {max([ord::microns_to_dbu $strip_x0], $x - [[$cell getMaster] getWidth] / 2)}]
+    $cell setLocation $cell_x [ord::microns_to_dbu $strip_y0]
+    $cell setPlacementStatus FIRM
+    lappend held_resets $cell
+  }
+  puts [format "Placement: %s and %d buffers held at x %.2f um for %s" [[lindex $chain end] getName] \
+          [expr {[llength $chain] - 1}] [um $x] $inst]
+}
+
 # placement
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
 global_placement -timing_driven -routability_driven -density 0.60 \
   -pad_left 1 -pad_right 1
+
+foreach driver $held_resets {
+  $driver setPlacementStatus PLACED
+}
 
 set report [open $::env(STAGE_REPORTS)/unit_regions.txt w]
 foreach region [$block getRegions] {
