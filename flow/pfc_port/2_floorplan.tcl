@@ -74,6 +74,12 @@ set link_channel 8.0
 set utilization 0.54
 set margin_x [expr {20 * $site_width}]
 set margin_y [expr {4 * $row_height}]
+# The south pins' wires climb the south tier on M5, the only partition layer
+# open over the macros, and every wire that must turn before the middle band
+# turns below the tier. With the four-row margin the global router ended at
+# 80 overflows (run pfc_port-15), nearly all horizontal ones there, so the south margin
+# is twelve rows of routing only.
+set margin_south [expr {12 * $row_height}]
 
 set core_width [snap [expr {$link_width + $link_channel + 4 * (2 * $data_width + $bank_channel)}] $site_width]
 
@@ -108,10 +114,10 @@ if {$middle_band < 50.0} {
 }
 
 set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set die_height [expr {$core_height + $margin_y + $margin_south}]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+  -core_area [list $margin_x $margin_south [expr {$margin_x + $core_width}] [expr {$margin_south + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
@@ -121,7 +127,7 @@ puts [format "Floorplan: bands middle %.2f north %.2f um" $middle_band $north_ba
 # macro placement
 # Both tiers face their read pins to the middle band, so the south tier is
 # flipped about x. The low half is mirrored to put its pins on the east edge.
-set south_y $margin_y
+set south_y $margin_south
 set north_y [expr {$south_y + $tier_height + $middle_band}]
 set bank_x [expr {$margin_x + $link_width + $link_channel}]
 set channels {}
