@@ -21,20 +21,21 @@ estimate_parasitics -global_routing
 report_slack $summary "routed"
 
 # repair
+# With the router in incremental mode, the first repair stopped the stage in
+# run sulmona_pfc-05 with GRT-0229 (an edge usage of 65535, the router's own
+# counter wrapped). The repairs therefore work on the routed estimate, the
+# cells are legalized, and the design is routed again in full, which also
+# leaves guides for every net that the repairs changed.
 set_placement_padding -global -left 1 -right 1
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin(grt)
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_setup.rpt
-estimate_parasitics -global_routing
-
-global_route -start_incremental
 set before [hold_buffer_count]
 repair_hold $hold_margin
+set added [expr {[hold_buffer_count] - $before}]
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold.rpt
-puts $summary "hold buffers         [expr {[hold_buffer_count] - $before}]"
+check_placement -verbose
+global_route -verbose -congestion_iterations 15 -congestion_report_file $reports/grt_congestion_repaired.rpt
+puts $summary "hold buffers         $added"
 estimate_parasitics -global_routing
 report_slack $summary "repaired"
 close $summary
