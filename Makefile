@@ -176,7 +176,7 @@ $(PORT)/reports/place_summary.txt: $(PORT)/stamps/report
 	@cat $@
 
 pfc_port-signoff: $(PORT)/final.gds pfc_port-views
-	signoff run signoff/pfc_port.toml
+	signoff run -j $(NUM_CORES) --record signoff/pfc_port.toml
 
 pfc_port-clean:
 	rm -rf $(PORT)/orfs $(PORT)/stamps $(PORT)/logs $(PORT)/reports $(PORT)/*.odb $(PORT)/*.def \
@@ -188,6 +188,24 @@ pfc_port-clean:
 # own checks
 -include tests/checks.mk
 -include tests/timing/timing.mk
+
+# Sign-off of both levels, outside CI
+# Every level is rebuilt to GDS from what is committed, the partition is
+# signed off before the top (whose levels check reads the partition's run),
+# and the project's own checks run on the final netlists and databases. Each
+# step runs even when an earlier verdict is not PASS, and the target fails
+# at the end unless every step passed.
+.PHONY: signoff sulmona_pfc-signoff
+sulmona_pfc-signoff: $(TOP)/final.gds pfc_port-views
+	signoff run -j $(NUM_CORES) --record signoff/sulmona_pfc.toml
+
+SIGNOFF_STEPS := pfc_port-signoff sulmona_pfc-signoff checks check-timing check-cases check-timing-cases
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== make $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: not passed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level signed off and every own check passed"
 
 # protocol models, outside CI
 MODEL_DIR := build/models

@@ -3,9 +3,9 @@ include = ["signoff/sulmona_pfc.limits.toml", "signoff/sulmona_pfc.sources.toml"
 design = "designs/sulmona_pfc.json"
 patience = 4
 
-# partition views, written by the top flow
+# partition views: the routed partition's LEF and its Liberty, one corner a session
 [vars]
-port_views = "build/sulmona_pfc/abstract"
+port_views = "build/pfc_port/views"
 
 [files]
 synth = "build/sulmona_pfc/1_synth.v"

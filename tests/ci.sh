@@ -38,18 +38,19 @@ for tool in signoff verilator yosys openroad iverilog python3; do
   command -v "$tool" > /dev/null || { echo "FAIL  missing tool $tool"; echo "0 passed, 1 failed"; exit 1; }
 done
 
-# background: the partition flow through scan stitch and the top's synthesis
-make --no-print-directory NUM_CORES=6 pfc_port-6_stitch sulmona_pfc-synth > "$out/flow.log" 2>&1 &
+# background: the partition flow through scan stitch and the top's synthesis,
+# on partition views from the partition's RTL and pin plan
+make --no-print-directory NUM_CORES=6 TOP_PORT_VIEWS=provisional pfc_port-6_stitch sulmona_pfc-synth > "$out/flow.log" 2>&1 &
 flow_pid=$!
 
 step lock signoff lock
 step model python3 -m pytest -q model/tests
-signoff_step bench_top run signoff/sulmona_pfc.toml --only lock,design,bench,mutants,coverage -j 8 --out "$out/sulmona_pfc"
+signoff_step bench_top run signoff/sulmona_pfc.toml -D port_views=build/sulmona_pfc/abstract --only lock,design,bench,mutants,coverage -j 8 --out "$out/sulmona_pfc"
 signoff_step bench_port run signoff/pfc_port.toml --only lock,design,bench -j 8 --out "$out/pfc_port"
 
 step flow wait "$flow_pid"
 signoff_step early_port run signoff/pfc_port.toml --early build/pfc_port/5_gpl.odb --out "$out/pfc_port.early"
-signoff_step early_top run signoff/sulmona_pfc.toml --early build/sulmona_pfc/1_synth.v --out "$out/sulmona_pfc.early"
+signoff_step early_top run signoff/sulmona_pfc.toml -D port_views=build/sulmona_pfc/abstract --early build/sulmona_pfc/1_synth.v --out "$out/sulmona_pfc.early"
 step floorplan python3 tests/check_floorplan.py
 
 echo

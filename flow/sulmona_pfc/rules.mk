@@ -26,7 +26,7 @@ endif
 #                delay and the clock pin's real load
 # The first two carry simple boundary arcs and stand in until the partition
 # is placed.
-TOP_PORT_VIEWS ?= placed
+TOP_PORT_VIEWS ?= clocked
 TOP_PORT_RTL ?= rtl/pfc_port.sv
 TOP_PORT_FLOORPLAN ?= build/pfc_port/3_pdn.odb
 TOP_PORT_PLACED ?= build/pfc_port/7_dpl.odb
