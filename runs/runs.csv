@@ -20,3 +20,4 @@ pfc_port-14,working (same database as 13),pfc_port,global route (stopped on over
 pfc_port-15,working (pins shared by macro width; north feed),pfc_port,global route (stopped on overflow),-34.5,-1753.4,-42.7,80,,,placement estimate 498; clock tree: 2008 hold buffers; register spread 136 ps; fast hold -42.7 ps at one scan input
 sulmona_pfc-05,working (top trunk; partition views from the partition clock tree),sulmona_pfc,clock tree (8_cts); global route repair crashed (GRT-0229),-145.0,-2331.8,-465.2,0,,,core_clk insertion 605/617/649 ps at SS (limit 595); 1928 hold buffers; views from the partition before its pin move
 bench-02,8970662,sulmona_pfc,CI from a fresh clone,,,,,,,8 of 8 steps in about 56 min; mutants 28/30 and 17/20 control; coverage 100% lines and branches; rx 108.84 tx 108.83 Gb/s
+pfc_port-16,173df4c,pfc_port,global route; repair stopped (GRT-0232),-89.8,,-265.7,0,,,zero overflow after 19 rounds with the south margin; hold -266 ps at global route from a 369 um clock net across the north tier; incremental route after 1180 hold buffers failed
