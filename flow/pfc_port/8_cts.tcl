@@ -4,6 +4,13 @@ source $::env(FLOW_DIR)/common/stage.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(STAGE_REPORTS)
+
+# The global-route stage takes the tree's double-spacing rules off before it
+# routes, so the tree is estimated at normal spacing on M5, which carries its
+# long runs. With the double-spacing estimate, a net that crossed the north
+# tier to ten leaf buffers was routed at 369 um and delayed its leaves by
+# 295 ps at FF, and hold at global route fell to -266 ps (run pfc_port-16).
+set_wire_rc -clock -layer M5
 set summary [open $reports/cts_summary.txt w]
 
 # SRAM clock pins off the tree
@@ -320,6 +327,16 @@ dict for {key iterms} $groups {
   lappend branches [list $buffer $iterms]
 }
 global_connect
+legalize
+
+# long clock nets
+# The tree's upper levels, the SRAM branch and the north feed cross the macro
+# tiers, and a net that crosses a tier is routed around the macros' M4
+# blockage at up to twice its estimated length. Every clock net longer than
+# 120 um gets repeaters (the resizer puts the best repeater spacing of these
+# buffers at 184 um, so shorter limits only add delay).
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 120
 legalize
 estimate_parasitics -placement
 

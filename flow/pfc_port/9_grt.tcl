@@ -22,24 +22,25 @@ foreach net [$block getNets] {
 global_route -verbose -congestion_iterations 25 -congestion_report_file $reports/grt_congestion.rpt
 
 set summary [open $reports/grt_summary.txt w]
+fconfigure $summary -buffering line
 estimate_parasitics -global_routing
 report_slack $summary "routed"
 
 # repair
+# Incremental routing after hold repair ended with GRT-0232 (congestion too
+# high) in run pfc_port-16, so setup repair works on the routed estimate, the
+# cells are legalized, and the design is routed again in full, which stops
+# the stage on any overflow as the first route does. Hold repair on the
+# routed estimate of the changed database had not ended after 35 minutes in
+# run pfc_port-17 (1,426 endpoints, stale routes for every moved net), so
+# hold is left to the tree stage's repair here and to an ECO on the routed
+# database.
 set_placement_padding -global -left 1 -right 1
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin(grt)
 legalize
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_setup.rpt
+global_route -verbose -congestion_iterations 25 -congestion_report_file $reports/grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
-
-global_route -start_incremental
-set before [hold_buffer_count]
-repair_hold $hold_margin
-legalize
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold.rpt
-puts $summary "hold buffers         [expr {[hold_buffer_count] - $before}]"
 
 # antennas
 # Diodes go in here, ahead of the filler that the routing stage places first.
