@@ -28,6 +28,10 @@ def main():
     args = parser.parse_args()
 
     settings = orfs_settings(args.vars)
+    # ORFS leaves the platform's KLayout technology out of vars.tcl; the
+    # platform's configuration names it after the platform.
+    if "KLAYOUT_TECH_FILE" not in settings and "PLATFORM_DIR" in settings and "PLATFORM" in settings:
+        settings["KLAYOUT_TECH_FILE"] = f"{settings['PLATFORM_DIR']}/KLayout/{settings['PLATFORM']}.lyt"
     for key in ("TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS", "GDS_FILES", "KLAYOUT_TECH_FILE"):
         if key not in settings:
             sys.exit(f"stream_gds: {key} missing from {args.vars}")
