@@ -206,7 +206,9 @@ RTL of the trial netlist.
        GCells. Placing the boundary flops in bit order under their pins is
        the next step.
      - Partition global route.
-     - fixed in part: 397 overflows to 80 (pfc_port-14, pfc_port-15)
+     - fixed: 397 overflows to 80 (pfc_port-14, pfc_port-15), then to zero
+       with a twelve-row routing margin under the south tier, where the
+       wires turn (pfc_port-16)
    * - C11
      - The 60 ps SRAM lead and 40 ps of register skew already use the
        100 ps skew limit if the macro clock pins count in it.
@@ -215,3 +217,40 @@ RTL of the trial netlist.
        branch held to its own lead window.
      - Insertion and skew script.
      - open
+   * - C12
+     - The partition's clock tree was built and hold repaired on the
+       double-spacing clock estimate, and the global-route stage takes those
+       rules off. A net that crosses a macro tier is routed round the M4
+       blockage at up to twice its estimated length: one net feeding ten
+       north-band leaf buffers came to 369 um and delayed them by 295 ps.
+     - high
+     - Estimate the tree at normal spacing on M5 and give every clock net
+       over 120 um repeaters once the tree is complete.
+     - Hold and setup at global route.
+     - open: hold -266 ps at global route (pfc_port-16); after the change
+       -149 ps before repair (pfc_port-17)
+   * - C13
+     - Synthesis merges equal registers: the eight stage-2 reset registers of
+       the top and its own copy became one register driving every
+       partition's reset pin across the die (-346 ps at global route in
+       sulmona_pfc-05). The partition's four reset copies are merged the same
+       way.
+     - medium
+     - Keep the top's copies (``keep``) and hold each above its partition's
+       reset pin during placement. The partition's copies stay merged and are
+       buffered by repair.
+     - Top timing at global route.
+     - in part (commit ``b8f0aed``): the register-to-pin path is gone, and
+       stage 1 to the east end's stage 2 misses by 252 ps at the extracted
+       top (sulmona_pfc-06)
+   * - C14
+     - Register paths that cross the top's strip in one cycle (the register
+       pipe's fan-out to the partitions' copies, the reset's stage 1 to
+       stage 2, the end partitions' fabric beats to their pins) miss by up
+       to 292 ps at the extracted top, and the repair after global route made
+       them worse on stale routes.
+     - high
+     - Put these nets on M6 and M7 with repeaters placed along them, or add
+       a register stage in the pipe where the latency budget allows.
+     - Top timing at the extracted layout.
+     - open: -292 ps (sulmona_pfc-06)

@@ -12,10 +12,11 @@ partitions with 18 SRAMs each, 144 SRAMs in all.
 
 ![Top level after placement (run sulmona_pfc-04, before the partition floorplan change): eight partitions in a row, the strip along the north edge](runs/sulmona_pfc_placed.png)
 
-**The design is not signed off.** Both levels are synthesized, placed and
-have clock trees. Neither level is routed in detail yet, so GDS, hand-off
-views and the sign-off runs of the layout are still open (see below). The
-figures below come from commit `8970662` and the runs it names.
+**The design is not signed off.** The top is routed in detail with no
+router or antenna violations and streamed to GDS with the partition left
+empty (run `sulmona_pfc-06`); the partition is in its routing stages (run
+`pfc_port-17`). Neither level has had a full sign-off run yet (see below).
+The figures below come from the commits and runs they name.
 
 ## Targets and measured results
 
@@ -24,10 +25,10 @@ figures below come from commit `8970662` and the runs it names.
 | Receive rate, slowest port | at least 108.7 Gb/s | 108.84 Gb/s | bench run `workload`, commit `609742b` |
 | Transmit rate, slowest port | at least 108.7 Gb/s | 108.83 Gb/s | bench run `workload`, commit `609742b` |
 | Pause request latency | at most 6 cycles | 6 cycles | bench run `pause`, commit `609742b` |
-| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | after the clock tree: partition -34.5 ps, top -145 ps (placement parasitics) | runs `pfc_port-15`, `sulmona_pfc-05` |
-| Hold at SS and FF | no negative slack | after the clock tree: partition -42.7 ps at FF (one endpoint), top -465 ps at FF | runs `pfc_port-15`, `sulmona_pfc-05` |
-| Insertion delay | 595 ps core, 714 ps control | estimates at placement: top core_clk 617 ps mean (partition tree 283 ps mean) | run `sulmona_pfc-05` |
-| Skew per domain | at most 100 ps | estimate: partition register spread 136 ps | run `pfc_port-15` |
+| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -31.3 ps after the tree (placement parasitics); top -291.9 ps extracted after detailed route | runs `pfc_port-17`, `sulmona_pfc-06` |
+| Hold at SS and FF | no negative slack | partition -148.7 ps at FF at global route before repair; top -214.7 ps at FF extracted (flow session with both corners loaded) | runs `pfc_port-17`, `sulmona_pfc-06` |
+| Insertion delay | 595 ps core, 714 ps control | estimates at placement: top core_clk 611 ps mean (partition tree 283 ps mean in its views); partition tree 316 ps mean at normal-spacing estimate | runs `sulmona_pfc-06`, `pfc_port-17` |
+| Skew per domain | at most 100 ps | estimate: partition register spread 127 ps, top core_clk 83 ps | runs `pfc_port-17`, `sulmona_pfc-06` |
 | SLVT share | at most 35% of instances | partition 7.4% of cells (placed, run `pfc_port-12`), top 19.0% of instances | place report at `0750012`; top `make check-slvt` at `af3f189` |
 | Partition starting utilization | 54% | 53.9% | floorplan check, commit `0750012` |
 | Channels between partitions | at most 12 um | 10 um | top floorplan, commit `af3f189` |
@@ -62,20 +63,23 @@ Closed:
   utilization.
 
 Open (each with its figure in `signoff/pending` and `runs/`):
-- Partition routing: after the floorplan change (south tier on the core's
-  edge, run `pfc_port-12`) the global-route stage ends at 80 overflows after
-  25 rounds (run `pfc_port-15`, down from 9,568), so detailed route has not
-  started.
-- Clock trees: partition register spread 136 ps and about 2,000 hold
-  buffers (the SRAM branch's lead shrinks at FF), top insertion 617 ps
-  against 595 ps. The review of the changed floorplan (design review C6 to
-  C11) found the insertion and SRAM-lead budgets short.
-- Top: clock tree built on partition views from before the partition's pin
-  move; the repair after global route crashed in the router (GRT-0229).
-- Detailed routing, GDS, hand-off views, equivalence, power, IR drop, DRC
-  and LVS of both levels, the full sign-off runs, and the flat timing, clock
-  and correlation checks (written in `tests/timing`, not yet run).
-- RTL freeze is not declared.
+- Partition routing: the twelve-row margin under the south tier took global
+  route to zero overflow (run `pfc_port-16`). Hold there fell to -266 ps from
+  clock nets routed round the north tier (design review C12); the tree is
+  now estimated at normal spacing with repeaters on long clock nets, and
+  run `pfc_port-17` is in global and detailed route.
+- Top timing: zero overflow and a clean detailed route (`sulmona_pfc-06`),
+  but one-cycle wires across the strip miss by up to 292 ps at the extracted
+  layout (design review C14), and core_clk insertion is about 611 ps against
+  595 ps (C6).
+- Clock trees: partition register spread 127 ps and about 2,400 hold
+  buffers (the SRAM branch's lead shrinks at FF, C7).
+- The partition's GDS, final views and the merged top GDS; equivalence,
+  power, IR drop, DRC and LVS of both levels, the full sign-off runs, and
+  the flat timing, clock and correlation checks (written in `tests/timing`,
+  not yet run on routed databases).
+- RTL freeze is not declared. The last RTL change keeps the top's stage-2
+  reset registers apart (commit `b8f0aed`, design review C13).
 
 ## Running it
 
@@ -85,7 +89,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs `signoff lock`, the model tests, `signoff run --only
 lock,design,bench,mutants,coverage` on the top and `--only lock,design,bench` on the
-partition, the partition flow through scan stitch, the top's synthesis,
+partition, the partition flow through scan stitch, the top's synthesis on
+partition views from the partition's RTL and pin plan,
 `signoff run --early` on both levels and the floorplan check, and ends with a
 line `N passed, N failed`.
 
@@ -102,6 +107,7 @@ Other targets:
 | `make pfc_port-place` | partition from synthesis to detailed placement (`build/pfc_port/7_dpl.odb`) |
 | `make sulmona_pfc-place` | top from synthesis to detailed placement |
 | `make pfc_port-9_grt` | partition through clock tree and global route |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks; outside CI |
 | `make checks` | the project's own checks on the latest databases |
 | `make check-timing` | flat timing, clock tree and flow-result checks on the routed levels |
 | `make model` | both Murphi models (needs the `rumur` package), outside CI |
