@@ -30,7 +30,12 @@ foreach corner $corners {
 set summary [open $reports/final_summary.txt w]
 report_slack $summary "extracted"
 close $summary
-tee -file $reports/final_paths.rpt -quiet {
-  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout}
-  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1
+# One report per corner, as the top writes them: without -scenes the report
+# stopped the stage with STA-0515 on the extracted database.
+set paths $reports/final_paths.rpt
+close [open $paths w]
+foreach corner $corners {
+  report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {slew capacitance fanout} \
+    -scenes $corner >> $paths
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -scenes $corner >> $paths
 }
