@@ -36,3 +36,20 @@ the register bus address ``req_addr[5]`` to ``u_port_regs.xoff_count``: an
 INVx1 (``_66704_``) drives six loads through a 388 ps slew and takes 626 ps.
 Its net changed in repair and had no route while the resizer judged it, so
 its slew was not repaired; a repair on the routed database is the fix.
+
+Detailed route (10_drt, 12 threads, 75 min, 34.7 GB peak): 30,624
+violations after the first pass, 4 left at the end, all at macro pins on M4
+(``reports/drt_violations.rpt``): three shorts between SRAM read-data pins
+of ``g_bank[3]`` and ``g_bank[7]`` low halves and their wires (one with VSS)
+and one spacing miss at a link macro's pin. No antenna violation.
+
+Final extraction (OpenRCX, read for each corner,
+``reports/final_summary.txt``)::
+
+  extracted    slow     setup WNS  -470.0  TNS -256483.9  hold WNS  -126.5
+  extracted    fast     setup WNS  -131.8  TNS   -2922.3  hold WNS  -211.7
+
+Reading the SPEF warned that pins such as ``sram_clock_root:8`` were not
+found: the SRAM branch's root buffer and its net share a name, so the
+reader takes the net's internal nodes for the buffer's pins. The stage then
+stopped on its path report (STA-0515), fixed in commit ``8428389``.
