@@ -12,11 +12,13 @@ partitions with 18 SRAMs each, 144 SRAMs in all.
 
 ![Top level after placement (run sulmona_pfc-04, before the partition floorplan change): eight partitions in a row, the strip along the north edge](runs/sulmona_pfc_placed.png)
 
-**The design is not signed off.** The top is routed in detail with no
-router or antenna violations and streamed to GDS with the partition left
-empty (run `sulmona_pfc-06`); the partition is in its routing stages (run
-`pfc_port-17`). Neither level has had a full sign-off run yet (see below).
-The figures below come from the commits and runs they name.
+**The design is not signed off.** Both levels are routed in detail: the
+top with no router or antenna violations (run `sulmona_pfc-06`), the
+partition with four pin-access misses at macro pins (run `pfc_port-17`).
+Timing at the extracted layouts misses by up to 470 ps (partition) and
+292 ps (top), and no post-route repair has run yet. The full sign-off runs
+of both levels are recorded in `runs/` when they end (see below). The
+figures below come from the commits and runs they name.
 
 ## Targets and measured results
 
@@ -25,8 +27,8 @@ The figures below come from the commits and runs they name.
 | Receive rate, slowest port | at least 108.7 Gb/s | 108.84 Gb/s | bench run `workload`, commit `609742b` |
 | Transmit rate, slowest port | at least 108.7 Gb/s | 108.83 Gb/s | bench run `workload`, commit `609742b` |
 | Pause request latency | at most 6 cycles | 6 cycles | bench run `pause`, commit `609742b` |
-| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -31.3 ps after the tree (placement parasitics); top -291.9 ps extracted after detailed route | runs `pfc_port-17`, `sulmona_pfc-06` |
-| Hold at SS and FF | no negative slack | partition -148.7 ps at FF at global route before repair; top -214.7 ps at FF extracted (flow session with both corners loaded) | runs `pfc_port-17`, `sulmona_pfc-06` |
+| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | flow's extracted figures: partition -470.0 ps, top -291.9 ps | runs `pfc_port-17`, `sulmona_pfc-06` |
+| Hold at SS and FF | no negative slack | flow's extracted figures at FF: partition -211.7 ps, top -214.7 ps (sessions with both corners loaded) | runs `pfc_port-17`, `sulmona_pfc-06` |
 | Insertion delay | 595 ps core, 714 ps control | estimates at placement: top core_clk 611 ps mean (partition tree 283 ps mean in its views); partition tree 316 ps mean at normal-spacing estimate | runs `sulmona_pfc-06`, `pfc_port-17` |
 | Skew per domain | at most 100 ps | estimate: partition register spread 127 ps, top core_clk 83 ps | runs `pfc_port-17`, `sulmona_pfc-06` |
 | SLVT share | at most 35% of instances | partition 7.4% of cells (placed, run `pfc_port-12`), top 19.0% of instances | place report at `0750012`; top `make check-slvt` at `af3f189` |
@@ -63,21 +65,22 @@ Closed:
   utilization.
 
 Open (each with its figure in `signoff/pending` and `runs/`):
-- Partition routing: the twelve-row margin under the south tier took global
-  route to zero overflow (run `pfc_port-16`). Hold there fell to -266 ps from
-  clock nets routed round the north tier (design review C12); the tree is
-  now estimated at normal spacing with repeaters on long clock nets, and
-  run `pfc_port-17` is in global and detailed route.
+- Partition: the twelve-row margin under the south tier took global route
+  to zero overflow (run `pfc_port-16`); with the tree estimated as routed,
+  hold at global route improved from -266 to -149 ps (design review C12).
+  Detailed route leaves four pin-access misses at macro pins, and the
+  extracted partition misses setup by 470 ps and hold by 212 ps, first from
+  a resizer that judged rerouted nets without routes (run `pfc_port-17`).
+  A post-route repair (ECO) stage is not written yet.
 - Top timing: zero overflow and a clean detailed route (`sulmona_pfc-06`),
   but one-cycle wires across the strip miss by up to 292 ps at the extracted
   layout (design review C14), and core_clk insertion is about 611 ps against
   595 ps (C6).
 - Clock trees: partition register spread 127 ps and about 2,400 hold
   buffers (the SRAM branch's lead shrinks at FF, C7).
-- The partition's GDS, final views and the merged top GDS; equivalence,
-  power, IR drop, DRC and LVS of both levels, the full sign-off runs, and
-  the flat timing, clock and correlation checks (written in `tests/timing`,
-  not yet run on routed databases).
+- The full sign-off runs of both levels, and the flat timing, clock and
+  correlation checks (written in `tests/timing`, not yet run on the routed
+  databases).
 - RTL freeze is not declared. The last RTL change keeps the top's stage-2
   reset registers apart (commit `b8f0aed`, design review C13).
 
