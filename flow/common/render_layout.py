@@ -31,6 +31,15 @@ def main():
     view.set_config("grid-visible", "false")
     view.show_layout(layout, False)
     view.load_layer_props(str(properties))
+    # Only the routing metals are drawn: the wells, implants and cell
+    # boundaries cover the whole core and hide the wiring.
+    metals = {19, 20, 30, 40, 50, 60, 70, 80, 90}
+    node = view.begin_layers()
+    while not node.at_end():
+        props = node.current()
+        props.visible = props.source_layer in metals
+        view.set_layer_properties(node, props)
+        node.next()
     view.max_hier()
     view.zoom_fit()
     box = top.bbox()
