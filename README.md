@@ -10,7 +10,9 @@ deficit round-robin schedulers and fabric credits, the pause-quanta timebase
 and the interrupt roll-up. Both levels are built at full size: eight
 partitions with 18 SRAMs each, 144 SRAMs in all.
 
-![Top level after placement (run sulmona_pfc-04, before the partition floorplan change): eight partitions in a row, the strip along the north edge](runs/sulmona_pfc_placed.png)
+![Top level routed in detail (run sulmona_pfc-06, with the partition of run pfc_port-17 merged in): eight partitions in a row, the strip along the north edge; routing metals only](runs/sulmona_pfc_routed.png)
+
+![Partition routed in detail (run pfc_port-17): SRAM tiers north and south, the middle band between them; routing metals only](runs/pfc_port_routed.png)
 
 **The design is not signed off.** Both levels are routed in detail: the
 top with no router or antenna violations (run `sulmona_pfc-06`), the
