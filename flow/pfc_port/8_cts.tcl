@@ -88,8 +88,12 @@ set clock_port [$block findBTerm clk]
 set port_box [$clock_port getBBox]
 set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
 set root_y [expr {([dict get $bands middle_bottom] + [dict get $bands middle_top]) / 2.0 / $dbu}]
+# Nets take other names than their drivers here and below: with one name for
+# both, the netlist declared it twice, which the scan flush's simulator
+# refused, and the SPEF reader took the net's nodes for the driver's pins
+# (run pfc_port-17).
 insert_buffer -net [get_nets [[$clock_port getNet] getName]] -buffer_cell BUFx24_ASAP7_75t_L \
-  -location [list $root_x $root_y] -buffer_name clock_root -net_name clock_root
+  -location [list $root_x $root_y] -buffer_name clock_root -net_name clock_root_net
 set port_loads [[$clock_port getNet] getITerms]
 if {[llength $port_loads] != 1} {
   puts "Error: the clock port drives [llength $port_loads] pins, not the root buffer alone"
@@ -237,7 +241,7 @@ foreach group $groups {
 }
 if {[llength $north_groups] > 0} {
   set north_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] north_clock_root]
-  set north_net [odb::dbNet_create $block north_clock_root]
+  set north_net [odb::dbNet_create $block north_clock_net]
   $north_net setSigType CLOCK
   [$north_root findITerm A] connect [$clock_port getNet]
   [$north_root findITerm Y] connect $north_net
@@ -290,7 +294,7 @@ puts $summary [format "boundary branches    %d groups after %d walk rounds, lead
 # channel's mouth. The register tree thus keeps its own root and levels.
 set sram_root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set sram_root [odb::dbInst_create $block $sram_root_master sram_clock_root]
-set sram_root_net [odb::dbNet_create $block sram_clock_root]
+set sram_root_net [odb::dbNet_create $block sram_clock_net]
 $sram_root_net setSigType CLOCK
 [$sram_root findITerm A] connect [$clock_port getNet]
 [$sram_root findITerm Y] connect $sram_root_net

@@ -72,7 +72,9 @@ proc trunk_buffer {name master input x row} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # A net named as its driver makes the netlist declare one name twice,
+  # which the scan flush's simulator refuses.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
