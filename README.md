@@ -19,7 +19,9 @@ top with no router or antenna violations (run `sulmona_pfc-06`), the
 partition with four pin-access misses at macro pins (run `pfc_port-17`).
 Timing at the extracted layouts misses by up to 470 ps (partition) and
 292 ps (top), and no post-route repair has run yet. The full sign-off runs
-of both levels are recorded in `runs/` when they end (see below). The
+of the partition ended SIGNOFF FAIL (`runs/pfc_port-17-signoff.rst`): DRC,
+placement, grid and constraints pass, and every miss is listed in
+`signoff/pending`; the top's run follows. The
 figures below come from the commits and runs they name.
 
 ## Targets and measured results
