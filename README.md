@@ -21,7 +21,12 @@ Timing at the extracted layouts misses by up to 470 ps (partition) and
 292 ps (top), and no post-route repair has run yet. The full sign-off runs
 of the partition ended SIGNOFF FAIL (`runs/pfc_port-17-signoff.rst`): DRC,
 placement, grid and constraints pass, and every miss is listed in
-`signoff/pending`; the top's run follows. The
+`signoff/pending`. The top's run (`runs/sulmona_pfc-06-signoff.rst`)
+passes bench, coverage, mutants, LVS, routing, placement and grid; its DRC
+was still running when this was written. A name clash between clock
+buffers and their nets in both final netlists stops every netlist check and
+the scan flush; it is fixed in the tree scripts but neither level is rebuilt
+with the fix. The
 figures below come from the commits and runs they name.
 
 ## Targets and measured results
@@ -82,9 +87,11 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   595 ps (C6).
 - Clock trees: partition register spread 127 ps and about 2,400 hold
   buffers (the SRAM branch's lead shrinks at FF, C7).
-- The full sign-off runs of both levels, and the flat timing, clock and
-  correlation checks (written in `tests/timing`, not yet run on the routed
-  databases).
+- Sign-off of both levels: every miss of the first full runs is a row in
+  `signoff/pending`. Flat timing ran and fails (setup -465 ps at SS, hold
+  -209 ps at FF, run `checks-01`); the clock, correlation and margin checks
+  and the top's scan flush wait for the rebuilt netlists.
+- Scan enable has no buffer tree at either level (slew far over the limit).
 - RTL freeze is not declared. The last RTL change keeps the top's stage-2
   reset registers apart (commit `b8f0aed`, design review C13).
 
