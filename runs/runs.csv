@@ -25,4 +25,4 @@ sulmona_pfc-06,b8f0aed + f3e6559,sulmona_pfc,detailed route + final (extracted),
 pfc_port-17,3f066c8,pfc_port,detailed route + final extraction,-470.0,-256483.9,-211.7,0,4,,tree at the normal-spacing estimate with long clock nets repeated; hold at global route -148.7 before repair (was -265.7); worst setup from an unrepaired INVx1 on a net rerouted after repair
 pfc_port-17-signoff,8428389 (flow of 3f066c8),pfc_port,full signoff run,-470.0,,-173.6,,,,SIGNOFF FAIL: netlist name clash stops gatesim/equiv/rtl/structure/crossings/power/ir; 4 router misses and 1 LVS short at macro pins; slack; port skew 227 ps; scan_en unbuffered (slew); mutants 24 of 30; drc and the floorplan checks pass
 checks-01,8428389,both,own checks on the routed levels,-465.4,,-208.8,,,,flat timing ran and failed (partial parasitics from a netlist name clash; setup -465 SS; hold -209 FF); scan flush stopped on the same clash; SLVT 8.4%/21.2% top; reset four-state check passes
-sulmona_pfc-06-signoff,8428389 (flow of f3e6559),sulmona_pfc,full signoff run (read while drc ran),-291.9,,-76.9,,,,netlist name clash stops the netlist checks; slack; clock slew 307 ps; scan_en unbuffered; macros LEF differs from the views the top was built on; mutants pass; lvs routing antenna placement grid pass
+sulmona_pfc-06-signoff,8428389 (flow of f3e6559),sulmona_pfc,full signoff run (SIGNOFF FAIL),-291.9,,-76.9,,,,netlist name clash stops the netlist checks; slack; clock slew 307 ps; scan_en unbuffered; macros LEF differs from the views the top was built on; mutants pass; drc (1241 of 6204 windows) lvs routing antenna placement grid pass

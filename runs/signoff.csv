@@ -14,3 +14,20 @@ pfc_port,setup_slack_ns,-0.470029
 pfc_port,synth_cells,54047
 pfc_port,timed_endpoints,33782
 pfc_port,wire_length_um,951411
+sulmona_pfc,bench_cycles,23947
+sulmona_pfc,bench_pause_latency_cycles,6
+sulmona_pfc,bench_rx_gbps,108.84
+sulmona_pfc,bench_tx_gbps,108.83
+sulmona_pfc,cell_area_um2,6965.71
+sulmona_pfc,core_area_um2,589520
+sulmona_pfc,die_area_um2,603260
+sulmona_pfc,excepted_endpoints,152
+sulmona_pfc,exceptions,10
+sulmona_pfc,hold_slack_ns,-0.17543
+sulmona_pfc,max_delays_ns,1.176
+sulmona_pfc,multicycles,3
+sulmona_pfc,period_ns,1.176
+sulmona_pfc,setup_slack_ns,-0.37936
+sulmona_pfc,synth_cells,40831
+sulmona_pfc,timed_endpoints,30308
+sulmona_pfc,wire_length_um,1.47305e+06

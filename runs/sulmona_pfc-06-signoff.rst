@@ -5,15 +5,17 @@ sulmona_pfc-06 sign-off run
 run sulmona_pfc-06, with the routed partition's GDS of run pfc_port-17
 merged into its eight instances (``merge_gds: 8 instances of pfc_port``),
 and the routed partition's LEF and Liberty views. Started a minute after the
-partition's run; the results below are the command's lines as they were
-printed, read before the run ended.
+partition's run; verdict SIGNOFF FAIL after 104 minutes (drc alone took
+6,252 s).
 
 Passed: lock, rebuilt, size, design, bench (rx 108.84, tx 108.83 Gb/s, pause
 latency 6), coverage, mutants (survivors 13 and 27 listed by the command;
 19 and 21 set aside by its rule). Failed only on a pending row written
 before routing, which the command now asks to remove: lvs (the top's metal traced to the cells'
 and partitions' pins; the kit has no LVS deck), routing, antenna, placement,
-grid, corners, sdc, constrained, exceptions (the multicycle and same-clock
+grid, corners, sdc, constrained, record, and drc (the deck on 1,241 of the
+die's 6,204 windows, drawn by the command; 680,362 markers in 16 rules that
+stock blocks break too are not judged), exceptions (the multicycle and same-clock
 false paths at lines 75 to 77 of the function-mode constraints still need
 the project's proof or assertion, as the command notes).
 
@@ -35,6 +37,7 @@ Failed, each a row in ``signoff/pending``:
 * electrical: 6,478 pins over the slew limit, the top's scan-enable pins
   (7,394 ns at SS; ``scan_en`` has no buffer tree here either), and two
   scheduler outputs over their capacitance limit (95.3 fF against 92.2).
-Still running when these lines were read: drc (615 of 1,241 windows with
-results), levels, goals, faults and record. Levels reads the partition's
-whole run, which ended SIGNOFF FAIL.
+* levels: "no run of its own has judged this GDS" for ``pfc_port``; the
+  partition's whole run ended SIGNOFF FAIL.
+
+goals passed; faults is not applicable (no fault list).

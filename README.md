@@ -22,8 +22,8 @@ Timing at the extracted layouts misses by up to 470 ps (partition) and
 of the partition ended SIGNOFF FAIL (`runs/pfc_port-17-signoff.rst`): DRC,
 placement, grid and constraints pass, and every miss is listed in
 `signoff/pending`. The top's run (`runs/sulmona_pfc-06-signoff.rst`)
-passes bench, coverage, mutants, LVS, routing, placement and grid; its DRC
-was still running when this was written. A name clash between clock
+ends SIGNOFF FAIL but passes bench, coverage, mutants, DRC (on the 1,241
+of 6,204 windows the command drew), LVS, routing, placement and grid. A name clash between clock
 buffers and their nets in both final netlists stops every netlist check and
 the scan flush; it is fixed in the tree scripts but neither level is rebuilt
 with the fix. The
