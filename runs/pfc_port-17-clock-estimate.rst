@@ -1,5 +1,5 @@
 pfc_port-17: clock tree at the routed estimate, full reroute after repair
-========================================================================
+=========================================================================
 
 Commit ``3f066c8`` on the database of pfc_port-16's placement. The tree is
 estimated on M5 at normal spacing, clock nets over 120 um get repeaters
