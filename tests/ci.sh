@@ -38,9 +38,9 @@ for tool in signoff verilator yosys openroad iverilog python3; do
   command -v "$tool" > /dev/null || { echo "FAIL  missing tool $tool"; echo "0 passed, 1 failed"; exit 1; }
 done
 
-# background: the partition flow through scan stitch and the top's synthesis,
+# background: the partition flow through legalization (the floorplan check reads it) and the top's synthesis,
 # on partition views from the partition's RTL and pin plan
-make --no-print-directory NUM_CORES=6 TOP_PORT_VIEWS=provisional pfc_port-6_stitch sulmona_pfc-synth > "$out/flow.log" 2>&1 &
+make --no-print-directory NUM_CORES=6 TOP_PORT_VIEWS=provisional pfc_port-7_dpl sulmona_pfc-synth > "$out/flow.log" 2>&1 &
 flow_pid=$!
 
 step lock signoff lock
