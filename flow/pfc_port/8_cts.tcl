@@ -134,10 +134,14 @@ proc pin_arrival {pin {corner slow}} {
 
 
 # boundary branches
-# The boundary registers are grouped by place, at most 16 to a BUFx4, and
-# each group's buffer is fed from the nearest tree buffer. The feed then
-# moves up the tree, one level a round, until the group arrives at least
-# 20 ps ahead of the registers' mean.
+# Sign-off holds every register on a port path within 5% of the period
+# (58.8 ps) of the mean register arrival, at every corner. The boundary
+# registers are grouped by place, at most 16 to a BUFx4, and each group's
+# buffer is fed from the nearest tree buffer. The feed then moves up the
+# tree, one level a round, while the group arrives more than 10 ps after the
+# registers' mean. Long clock nets get their repeaters before any of this is
+# measured: in run pfc_port-17 they came after it, the north feed below grew
+# faster by them, and its groups arrived up to 220 ps ahead of the mean.
 set tree {}
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
@@ -190,6 +194,9 @@ dict for {key iterms} $bins {
 }
 global_connect
 legalize
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 120
+legalize
 
 proc group_arrival {members} {
   set sum 0.0
@@ -206,7 +213,7 @@ for {set walk 0} {$walk < 6} {incr walk} {
   set moved 0
   foreach group $groups {
     lassign $group buffer members
-    if {[group_arrival $members] <= $mean - 20.0} {
+    if {[group_arrival $members] <= $mean + 10.0} {
       continue
     }
     set driver [[[$buffer findITerm A] getNet] getFirstOutput]
@@ -226,8 +233,9 @@ for {set walk 0} {$walk < 6} {incr walk} {
   }
 }
 # The tree reaches the north band last, so groups there that the walk left
-# late take the clock from a driver beside the clock pin instead, and a
-# group that then comes too early gets BUFx4 stages in its feed, one a round.
+# late take the clock from a driver beside the clock pin instead, whose long
+# net gets its repeaters at once, and a group that then comes more than
+# 30 ps early gets BUFx4 stages in its feed, one a round.
 estimate_parasitics -placement
 set times [register_arrivals]
 set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
@@ -235,7 +243,7 @@ set north_groups {}
 foreach group $groups {
   lassign $group buffer members
   lassign [$buffer getLocation] x y
-  if {$y > [dict get $bands north_bottom] && [group_arrival $members] > $mean - 20.0} {
+  if {$y > [dict get $bands north_bottom] && [group_arrival $members] > $mean + 10.0} {
     lappend north_groups $group
   }
 }
@@ -253,6 +261,9 @@ if {[llength $north_groups] > 0} {
     $input connect $north_net
   }
   legalize
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length 120
+  legalize
 }
 set stages 0
 for {set round 0} {$round < 10} {incr round} {
@@ -262,7 +273,7 @@ for {set round 0} {$round < 10} {incr round} {
   set added 0
   foreach group $north_groups {
     lassign $group buffer members
-    if {[group_arrival $members] >= $mean - 50.0} {
+    if {[group_arrival $members] >= $mean - 30.0} {
       continue
     }
     set feed [[$buffer findITerm A] getNet]

@@ -1,6 +1,7 @@
 # Top detailed placement and placement-stage repair
 
 source $::env(FLOW_DIR)/common/stage.tcl
+source $::env(FLOW_DIR)/common/scan_enable.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
@@ -92,7 +93,7 @@ buffer_ports -inputs -outputs
 
 detailed_placement
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable
 detailed_placement
 
 # The clock is still ideal here, so the stage margin stands in for the tree's

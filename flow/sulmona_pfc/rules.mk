@@ -8,7 +8,7 @@ TOP_VARS := $(TOP_ORFS)/objects/asap7/sulmona_pfc/base/vars.tcl
 TOP_TECH := $(or $(TECH_DIR),build/tech)
 TOP_SDC ?= constraints/sulmona_pfc.func.sdc
 TOP_THREADS ?= 4
-TOP_STAGES := 2_floorplan 3_pdn 4_scan 5_gpl 6_stitch 7_dpl 8_cts 9_grt 10_drt
+TOP_STAGES := 2_floorplan 3_pdn 4_scan 5_gpl 6_stitch 7_dpl 8_cts 9_grt 10_drt 10_eco
 
 ifeq ($(origin TOP_RTL), undefined)
   ifneq ($(wildcard designs/sulmona_pfc.json),)
@@ -132,22 +132,24 @@ $(eval $(call top_stage,3_pdn,$(TOP)/2_floorplan.odb))
 $(eval $(call top_stage,4_scan,$(TOP)/3_pdn.odb,flow/common/scan_swap.tcl))
 $(eval $(call top_stage,5_gpl,$(TOP)/4_scan.odb))
 $(eval $(call top_stage,6_stitch,$(TOP)/5_gpl.odb,flow/common/scan_stitch.tcl))
-$(eval $(call top_stage,7_dpl,$(TOP)/6_stitch.odb))
+$(eval $(call top_stage,7_dpl,$(TOP)/6_stitch.odb,flow/common/scan_enable.tcl))
 $(eval $(call top_stage,8_cts,$(TOP)/7_dpl.odb,flow/sulmona_pfc/partition_views.tcl,STAGE_CORNERS="slow fast"))
 $(eval $(call top_stage,9_grt,$(TOP)/8_cts.odb,flow/sulmona_pfc/partition_views.tcl,\
   STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
 $(eval $(call top_stage,10_drt,$(TOP)/9_grt.odb,flow/sulmona_pfc/partition_views.tcl,\
   STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1,4h))
+$(eval $(call top_stage,10_eco,$(TOP)/10_drt.odb,flow/sulmona_pfc/partition_views.tcl flow/common/eco.tcl,\
+  STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1,3h))
 
 # final database, DEF, netlist and parasitics
-$(TOP)/stamps/final: flow/sulmona_pfc/11_final.tcl flow/sulmona_pfc/partition_views.tcl $(TOP)/10_drt.odb \
+$(TOP)/stamps/final: flow/sulmona_pfc/11_final.tcl flow/sulmona_pfc/partition_views.tcl $(TOP)/10_eco.odb \
     $(TOP_COMMON) content-check
 	@flow/common/stamp.sh $@ $(filter-out content-check,$^)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/stamps/final
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_STAGE_ENV) STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1 \
-	  STAGE_IN=$(CURDIR)/$(TOP)/10_drt.odb STAGE_OUT=$(CURDIR)/$(TOP)/final.odb \
+	  STAGE_IN=$(CURDIR)/$(TOP)/10_eco.odb STAGE_OUT=$(CURDIR)/$(TOP)/final.odb \
 	  /usr/bin/time -f "11_final %e s, %M kB" -o $(TOP)/logs/11_final.time \
 	  timeout 1h openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/sulmona_pfc/11_final.tcl \
 	  > $(TOP)/logs/11_final.log 2>&1 || { tail -20 $(TOP)/logs/11_final.log; exit 1; }

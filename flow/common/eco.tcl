@@ -1,0 +1,125 @@
+# Post-route ECO on a routed database, sourced by the ECO stage of each level
+#
+# One round: extract the routed wires, repair slew, setup and hold against
+# the extraction, legalize the new and resized cells, take the wires off every
+# net whose pins changed or moved, route those nets again globally and in
+# detail, and fill. Timing of the untouched nets is the extraction's; the
+# repair's own nets carry the resizer's estimate until the final stage
+# extracts the result again.
+
+proc eco_extract {spef} {
+  if {![info exists ::eco_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  # Each corner reads the extraction on its own, or the fast corner keeps
+  # part of the estimate.
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Placement and connections of every instance and signal net, to find what
+# the repair touched.
+proc eco_snapshot {} {
+  set insts [dict create]
+  set nets [dict create]
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    dict set insts [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+
+# Signal nets whose pin set changed, or that reach an instance that is new,
+# resized, moved or turned
+proc eco_changed_nets {before} {
+  lassign $before insts nets
+  lassign [eco_snapshot] now_insts now_nets
+  set changed [dict create]
+  dict for {name pins} $now_nets {
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
+      dict set changed $name 1
+    }
+  }
+  set block [ord::get_db_block]
+  set moved 0
+  dict for {name state} $now_insts {
+    if {[dict exists $insts $name] && [dict get $insts $name] eq $state} {
+      continue
+    }
+    incr moved
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  puts "ECO: $moved instances new, resized or moved, [dict size $changed] nets to route again"
+  return [dict keys $changed]
+}
+
+proc eco_unroute {names} {
+  set block [ord::get_db_block]
+  set cleared 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "ECO: wires taken off $cleared nets"
+}
+
+# The nets named in router errors such as DRT-1231 (a pin without access)
+proc eco_error_nets {message} {
+  set names {}
+  foreach {all name} [regexp -all -inline {[Nn]et ([^ ,]+)} $message] {
+    lappend names [string trim $name "'\""]
+  }
+  return [lsort -unique $names]
+}
+
+# Detailed route of the ECO. A pin without an access point on a net that the
+# repair did not touch can stop the router (DRT-1231). Those nets lose their
+# wires too and the router runs once more.
+proc eco_detailed_route {reports summary} {
+  set options [list -output_drc $reports/eco_drt_violations.rpt -drc_report_iter_step 10 \
+    -droute_end_iter 64 -verbose 1 -save_guide_updates]
+  if {[catch {detailed_route {*}$options} message]} {
+    set nets [eco_error_nets $message]
+    puts "ECO: detailed route stopped: $message"
+    if {![llength $nets]} {
+      puts "Error: the router stopped on no net that could be routed again"
+      exit 1
+    }
+    puts $summary "router stopped on    [llength $nets] nets, routed again"
+    eco_unroute $nets
+    detailed_route {*}$options
+  }
+  set violations 0
+  if {[file exists $reports/eco_drt_violations.rpt]} {
+    set handle [open $reports/eco_drt_violations.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  puts $summary "router violations    $violations"
+}
