@@ -36,13 +36,14 @@ and ``ctrl_phase`` tells which. An outside AXI4-Lite master samples
 ``ctrl_phase`` on each rising edge of ``clk``. When it reads 1, that edge of
 ``clk`` is a ``ctrl_clk`` rising edge, and the master launches and samples its
 AXI signals on it. ``ctrl_phase`` toggles on every core edge, also while either
-reset is asserted, except while both are asserted together. Its first high
+reset is asserted, except while both are asserted together. It stops at most
+6 ``clk`` cycles after the later of the two falls. Its first high
 cycle after such a common reset is not fixed, so the master follows
 ``ctrl_phase`` after every reset.
 
 Each raw reset is synchronized on ``core_clk`` by two flip-flops. Both resets
 must be held low for at least 8 ``clk`` cycles. This covers the synchronizer,
-the two-stage reset pipeline to the port partitions, and at least two
+the three-stage reset pipeline to the port partitions, and at least two
 ``ctrl_clk`` edges inside the control domain's reset, also when the clock
 divider restarts at the end of a common reset. Shorter pulses are not allowed.
 A reset may start in any cycle, in the middle of any transfer.

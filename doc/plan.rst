@@ -184,7 +184,9 @@ Units
    ``reg_bridge``       Hands one register access at a time from ``ctrl_clk``
                         to the ``core_clk`` register bus.
    ``reg_pipe``         Decodes the region and carries the register bus along
-                        the strip in registered stages at most 900 um apart.
+                        the strip through relays above ports 2, 4 and 6, so
+                        that no registered stage runs more than a quarter of
+                        the strip.
    ``drr_scheduler``    One per port. Deficit round robin over eight
                         priorities, in bytes, with up to two grants queued in
                         the port.
@@ -662,11 +664,13 @@ Reset length
 Both resets must be held for at least 8 ``clk`` cycles. The pin must stay low
 until the reset has cleared the last stage it passes, so that the whole
 domain is in reset when the pin rises. The core reset takes two synchronizer
-flops, two pipeline stages and the partition's boundary register to reach a
-partition's registers, and one more edge to act there, 6 cycles. The control
+flops, three pipeline stages and the partition's boundary register to reach a
+partition's registers, and one more edge to act there, 7 cycles. The control
 reset takes the two synchronizer flops and then four core cycles for two
-``ctrl_clk`` edges, also 6 cycles. A synchronizer may resolve a pulse's edge
-one cycle late, which gives 7, and 8 keeps one cycle spare. At the end of a
+``ctrl_clk`` edges, 6 cycles. A synchronizer may resolve a pulse's edge one
+cycle late, which gives 8 for the core reset, with no cycle spare. The third
+stage was added because one stage could not cross half the strip in a cycle
+(design review C14), so no further stage may be added. At the end of a
 common reset the hold counter adds the control domain's two edges after the
 divider restarts, whatever the pulse length.
 
@@ -737,7 +741,7 @@ The registered signals leave the partition 241 ps of the cycle after the 35 ps
 of uncertainty, for a pin buffer and a register's setup or clock to output
 (about 140 ps at SS). The strip's run then has 900 ps, of which it needs about
 550. This holds only while the last top register before each partition,
-``rst_n``'s second pipeline stage included, stands within 900 um of the
+``rst_n``'s last pipeline stage included, stands within 900 um of the
 partition's pins.
 
 The fabric beats are the tight case, because no register stands between the

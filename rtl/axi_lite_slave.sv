@@ -2,9 +2,10 @@
 // AWVALID and WVALID together and wins over a read offered in the same cycle.
 // The ready outputs are registered, so an access is taken on the control edge
 // after it was seen, and nothing is taken while the core domain is in reset or
-// the bridge still holds an earlier access.
+// the bridge still holds an earlier access. Every handshake output and irq comes
+// straight from a control flop, and a common reset stops the control clock only
+// after these flops have taken their reset.
 module axi_lite_slave (
-  input  logic        clk,
   input  logic        ctrl_clk,
   input  logic        ctrl_rst_n,
   input  logic        core_in_reset,
@@ -55,11 +56,6 @@ module axi_lite_slave (
   state_t state;
   logic   access_write;
   logic   can_accept;
-  logic   awready_q;
-  logic   wready_q;
-  logic   arready_q;
-  logic   bvalid_q;
-  logic   rvalid_q;
 
   assign can_accept = bridge_idle && !core_in_reset;
 
@@ -67,35 +63,35 @@ module axi_lite_slave (
     if (!ctrl_rst_n) begin
       state         <= IDLE;
       access_write  <= 1'b0;
-      awready_q <= 1'b0;
-      wready_q  <= 1'b0;
-      arready_q <= 1'b0;
-      bvalid_q  <= 1'b0;
+      s_axi_awready <= 1'b0;
+      s_axi_wready  <= 1'b0;
+      s_axi_arready <= 1'b0;
+      s_axi_bvalid  <= 1'b0;
       s_axi_bresp   <= RESP_OKAY;
-      rvalid_q  <= 1'b0;
+      s_axi_rvalid  <= 1'b0;
       s_axi_rresp   <= RESP_OKAY;
     end else begin
       case (state)
         IDLE: begin
           if (can_accept && s_axi_awvalid && s_axi_wvalid) begin
-            awready_q <= 1'b1;
-            wready_q  <= 1'b1;
+            s_axi_awready <= 1'b1;
+            s_axi_wready  <= 1'b1;
             state         <= TAKE_WRITE;
           end else if (can_accept && s_axi_arvalid) begin
-            arready_q <= 1'b1;
+            s_axi_arready <= 1'b1;
             state         <= TAKE_READ;
           end
         end
 
         TAKE_WRITE: begin
-          awready_q <= 1'b0;
-          wready_q  <= 1'b0;
+          s_axi_awready <= 1'b0;
+          s_axi_wready  <= 1'b0;
           access_write  <= 1'b1;
           state         <= WAIT_DONE;
         end
 
         TAKE_READ: begin
-          arready_q <= 1'b0;
+          s_axi_arready <= 1'b0;
           access_write  <= 1'b0;
           state         <= WAIT_DONE;
         end
@@ -103,10 +99,10 @@ module axi_lite_slave (
         WAIT_DONE: begin
           if (done) begin
             if (access_write) begin
-              bvalid_q <= 1'b1;
+              s_axi_bvalid <= 1'b1;
               s_axi_bresp  <= done_error ? RESP_SLVERR : RESP_OKAY;
             end else begin
-              rvalid_q <= 1'b1;
+              s_axi_rvalid <= 1'b1;
               s_axi_rresp  <= done_error ? RESP_SLVERR : RESP_OKAY;
             end
             state <= RESPOND;
@@ -114,12 +110,12 @@ module axi_lite_slave (
         end
 
         RESPOND: begin
-          if (bvalid_q && s_axi_bready) begin
-            bvalid_q <= 1'b0;
+          if (s_axi_bvalid && s_axi_bready) begin
+            s_axi_bvalid <= 1'b0;
             state        <= IDLE;
           end
-          if (rvalid_q && s_axi_rready) begin
-            rvalid_q <= 1'b0;
+          if (s_axi_rvalid && s_axi_rready) begin
+            s_axi_rvalid <= 1'b0;
             state        <= IDLE;
           end
         end
@@ -131,36 +127,14 @@ module axi_lite_slave (
     end
   end
 
-  // Handshake outputs
-  // Both resets together stop the control clock, so these flops keep their
-  // state until the reset hold lets two edges through after the restart. We
-  // mask them meanwhile so that no stale response shows. The mask is a core
-  // register of its own beside the pins, one cycle behind the control
-  // reset, because the reset net itself is too slow for the output budget.
-  logic pins_open;
-
-  always_ff @(posedge clk) begin
-    pins_open <= ctrl_rst_n;
-  end
-
-  assign s_axi_awready = awready_q && pins_open;
-  assign s_axi_wready  = wready_q && pins_open;
-  assign s_axi_arready = arready_q && pins_open;
-  assign s_axi_bvalid  = bvalid_q && pins_open;
-  assign s_axi_rvalid  = rvalid_q && pins_open;
-
-  // Interrupt output, beside the pins and under the same mask
-  logic irq_q;
-
+  // Interrupt output, beside the pins
   always_ff @(posedge ctrl_clk) begin
     if (!ctrl_rst_n) begin
-      irq_q <= 1'b0;
+      irq <= 1'b0;
     end else begin
-      irq_q <= irq_pending;
+      irq <= irq_pending;
     end
   end
-
-  assign irq = irq_q && pins_open;
 
   // Read data
   always_ff @(posedge ctrl_clk) begin

@@ -1,9 +1,10 @@
-// Both raw resets are synchronized on the core clock. The core reset reaches the
-// partitions through two register stages, and the top's own logic takes a third
-// copy so that it leaves reset together with the partitions' boundary registers.
-// The control clock is the core clock gated on every second edge, and its divider
-// stops only while both resets are asserted, so we hold the control domain in
-// reset for four core cycles after its reset or a divider stop ends.
+// Both raw resets are synchronized on the core clock. The core reset crosses the
+// strip to the partitions through a tree of three register stages (one, one per
+// half of the die, one beside each partition), and the top's own logic takes a
+// chain of equal depth so that it leaves reset together with the partitions'
+// boundary registers. The control clock is the core clock gated on every second
+// edge. Its divider stops only while both resets are asserted, and we hold the
+// control domain in reset for four core cycles after its reset or a divider stop.
 module clock_reset (
   input  logic       clk,
   input  logic       rst_n,
@@ -32,50 +33,70 @@ module clock_reset (
     .q   (control_sync_n)
   );
 
-  // Reset pipeline to the partitions
+  // Reset tree to the partitions
+  // Synthesis merges equal registers, so every copy below carries keep. Each
+  // copy stands at its own spot in the strip, and no stage of the tree runs
+  // more than about a third of the strip.
   logic       reset_stage1_n;
-  logic [7:0] reset_stage2_n;
-  logic       reset_stage2_top_n;
-  logic       reset_stage3_top_n;
+  logic [1:0] reset_stage2_n;
+  logic [7:0] reset_stage3_n;
 
   always_ff @(posedge clk) begin
-    reset_stage1_n     <= core_sync_n;
-    reset_stage3_top_n <= reset_stage2_top_n;
+    reset_stage1_n <= core_sync_n;
   end
 
-  // Synthesis merges equal registers, and merged, one stage-2 register drove
-  // the resets of all eight partitions across the die. Each copy is kept so
-  // that it can stand beside its own partition.
+  for (genvar h = 0; h < 2; h++) begin : g_half_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      reset_stage2_n[h] <= reset_stage1_n;
+    end
+  end
+
   for (genvar p = 0; p < 8; p++) begin : g_port_reset
     (* keep *)
     always_ff @(posedge clk) begin
-      reset_stage2_n[p] <= reset_stage1_n;
+      reset_stage3_n[p] <= reset_stage2_n[p / 4];
     end
   end
+
+  assign port_rst_n = reset_stage3_n;
+
+  // Top reset chain, as deep as the tree plus the partition's boundary register
+  logic reset_stage2_top_n;
+  logic reset_stage3_top_n;
+  logic reset_stage4_top_n;
 
   (* keep *)
   always_ff @(posedge clk) begin
     reset_stage2_top_n <= reset_stage1_n;
   end
 
-  assign port_rst_n   = reset_stage2_n;
-  assign core_reset_n = reset_stage3_top_n;
+  always_ff @(posedge clk) begin
+    reset_stage3_top_n <= reset_stage2_top_n;
+    reset_stage4_top_n <= reset_stage3_top_n;
+  end
+
+  assign core_reset_n = reset_stage4_top_n;
 
   // Core reset window seen by the control side
   logic in_reset_q;
 
   always_ff @(posedge clk) begin
-    in_reset_q <= !(core_sync_n && reset_stage1_n && reset_stage2_top_n);
+    in_reset_q <= !(core_sync_n && reset_stage1_n && reset_stage2_top_n && reset_stage3_top_n);
   end
 
   assign core_in_reset = in_reset_q;
 
   // Clock divider
+  // The divider stops only after the control-domain reset has been low on two
+  // core edges, one of which is a control edge. The AXI outputs come straight
+  // from control flops, so they must be reset before the control clock stands.
   logic divider_held;
   logic divider_enable;
   logic phase_q;
+  logic control_reset_seen;
 
-  assign divider_held = !core_sync_n && !control_sync_n;
+  assign divider_held = !core_sync_n && !control_sync_n && control_reset_seen;
 
   always_ff @(posedge clk) begin
     if (divider_held) begin
@@ -113,6 +134,7 @@ module clock_reset (
 
   always_ff @(posedge clk) begin
     control_reset_q_n <= !(hold_load || hold_count > 3'd1);
+    control_reset_seen <= !control_reset_q_n;
   end
 
   assign control_reset_n = control_reset_q_n;

@@ -94,7 +94,6 @@ module sulmona_pfc (
   logic irq_pending;
 
   axi_lite_slave u_axi_slave (
-    .clk           (clk),
     .ctrl_clk      (ctrl_clk),
     .ctrl_rst_n    (control_reset_n),
     .core_in_reset (core_in_reset),

@@ -66,7 +66,8 @@ proc unit_region {name members x0 x1} {
 }
 
 set axi_side [unit_members {u_axi_slave u_reg_bridge u_clock_reset/u_ctrl_clock_gate
-  u_clock_reset/divider_enable* u_clock_reset/ctrl_phase* u_clock_reset/hold_count* u_clock_reset/control_reset_n*}]
+  u_clock_reset/divider_enable* u_clock_reset/ctrl_phase* u_clock_reset/hold_count* u_clock_reset/control_reset_n*
+  u_clock_reset/control_reset_seen*}]
 unit_region axi_side $axi_side $strip_x0 [expr {$strip_x0 + [region_width $axi_side 20.0]}]
 
 set scheduler [unit_members {g_scheduler*.u_drr u_credit_table u_quanta_timebase u_irq_rollup}]
@@ -132,6 +133,78 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {
   puts [format "Placement: %s and %d buffers held at x %.2f um for %s" [[lindex $chain end] getName] \
           [expr {[llength $chain] - 1}] [um $x] $inst]
 }
+
+# register relays along the strip
+# The register bus and the reset cross the strip through relay registers,
+# each of which must stand at its own point, or global placement pulls them
+# toward the ends they connect and the run between two relays gets longer
+# than the cycle allows. Their flops are held there in a small block during
+# global placement and released for legalization.
+proc pin_centre {inst pattern} {
+  set sum 0.0
+  set count 0
+  foreach iterm [[[ord::get_db_block] findInst $inst] getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        set sum [expr {$sum + $x}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    puts "Error: $inst has no placed pin $pattern"
+    exit 1
+  }
+  return [um [expr {$sum / $count}]]
+}
+
+proc hold_registers {prefixes x} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if {[string first $prefix $name] == 0} {
+        lappend held $inst
+        break
+      }
+    }
+  }
+  if {![llength $held]} {
+    puts "Error: no register matches $prefixes"
+    exit 1
+  }
+  set index 0
+  foreach inst $held {
+    set column [expr {$index % 8}]
+    set row [expr {$index / 8}]
+    $inst setLocation [ord::microns_to_dbu [expr {$x + 1.2 * $column}]] \
+      [ord::microns_to_dbu [expr {$::strip_y0 + 0.27 * (2 + $row)}]]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "Placement: %d registers of %s held at x %.1f um" [llength $held] [join $prefixes ", "] $x]
+  return $held
+}
+
+set bus_2 [pin_centre u_port2 reg_req_*]
+lappend held_resets {*}[hold_registers {u_reg_pipe/top_req_ u_reg_pipe/bus_rsp_} $bus_2]
+lappend held_resets {*}[hold_registers {u_reg_pipe/relay4_req_} [pin_centre u_port4 reg_req_*]]
+lappend held_resets {*}[hold_registers {u_reg_pipe/relay4_rsp_} [pin_centre u_port4 reg_rsp_*]]
+lappend held_resets {*}[hold_registers {u_reg_pipe/relay6_req_} [pin_centre u_port6 reg_req_*]]
+lappend held_resets {*}[hold_registers {u_reg_pipe/relay6_rsp_} [pin_centre u_port6 reg_rsp_*]]
+
+# The reset runs from its pin on the west edge to port 7 in three equal hops,
+# and the west half's copy stands over ports 0 to 3.
+set reset_east [pin_centre u_port7 rst_n]
+lappend held_resets {*}[hold_registers {u_clock_reset/reset_stage1_n} [expr {$strip_x0 + ($reset_east - $strip_x0) / 3}]]
+lappend held_resets {*}[hold_registers {u_clock_reset/reset_stage2_n[1]} [expr {$strip_x0 + 2 * ($reset_east - $strip_x0) / 3}]]
+lappend held_resets {*}[hold_registers {u_clock_reset/reset_stage2_n[0]} \
+  [expr {([pin_centre u_port0 rst_n] + [pin_centre u_port3 rst_n]) / 2}]]
 
 # placement
 set_routing_layers -signal $signal_layers -clock $clock_layers
