@@ -32,7 +32,7 @@ set_placement_padding -global -left 1 -right 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin(drt)
 set hold_before [hold_buffer_count]
-repair_hold $hold_margin
+repair_hold_top $hold_margin
 puts $summary "hold buffers         [expr {[hold_buffer_count] - $hold_before}]"
 detailed_placement
 set changed [eco_changed_nets $before]

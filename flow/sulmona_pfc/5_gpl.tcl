@@ -156,7 +156,7 @@ proc pin_centre {inst pattern} {
     puts "Error: $inst has no placed pin $pattern"
     exit 1
   }
-  return [um [expr {$sum / $count}]]
+  return [um [expr {round($sum / $count)}]]
 }
 
 proc hold_registers {prefixes x} {

@@ -349,7 +349,7 @@ repair_timing -setup -setup_margin $setup_margin(cts)
 detailed_placement
 estimate_parasitics -placement
 set before [hold_buffer_count]
-repair_hold $hold_margin
+repair_hold_top $hold_margin
 detailed_placement
 puts $summary "hold buffers         [expr {[hold_buffer_count] - $before}]"
 estimate_parasitics -placement

@@ -30,7 +30,7 @@ set_placement_padding -global -left 1 -right 1
 repair_design
 repair_timing -setup -setup_margin $setup_margin(grt)
 set before [hold_buffer_count]
-repair_hold $hold_margin
+repair_hold_top $hold_margin
 set added [expr {[hold_buffer_count] - $before}]
 detailed_placement
 check_placement -verbose

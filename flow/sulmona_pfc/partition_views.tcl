@@ -42,3 +42,15 @@ proc partition_insertion {corner} {
   }
   return $delays
 }
+
+# Hold repair without the core-to-control checks. With both corners loaded,
+# the fast corner gives ctrl_clk the slow corner's latency up to its gate
+# (703 ps at FF in run sulmona_pfc-06), so hold from core_clk launches and
+# inputs into the control domain read up to 446 ps short, and the repair
+# strung up to 25 hold buffers on a scan input's path. These checks are left
+# out of the flow's repair only, and sign-off times them one corner at a time.
+proc repair_hold_top {margin} {
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ctrl_clk]
+  repair_hold $margin
+  unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks ctrl_clk]
+}
