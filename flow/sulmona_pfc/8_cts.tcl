@@ -267,7 +267,7 @@ proc pad_pins {iterms} {
 # measures the step first, and a second pass corrects branches whose stages
 # are slower or faster than that one.
 set branch_pins [dict create control [list $gate] \
-  partitions [lmap net $leaf_nets {[$block findInst [$net getName]] findITerm A}]]
+  partitions [lmap net $leaf_nets {[[$net getFirstOutput] getInst] findITerm A}]]
 foreach tap [dict keys $tap_registers] {
   dict set branch_pins $tap [list [[$block findInst $tap] findITerm A]]
 }
