@@ -304,6 +304,17 @@
 
         // every cell has been used once, so from here on cells come from the free lists in link memory
         drain(k);
+
+        // Frames cut by a new sop walk their cells back while two-beat frames arrive and the fabric
+        // holds ready low, so link memory serves returns, refills and head reads in the same cycles.
+        stall_mode[k] = 3;
+        for (int j = 0; j < 6; j++) begin
+          send_broken(k, c, 2, 2000, 40);
+          for (int i = 0; i < 20; i++)
+            send(k, i % 3 == 2 ? c : a, 17 + i % 16);
+        end
+        wait_sent(k);
+        stall_mode[k] = 0;
         for (int i = 0; i < 32; i++)
           send(k, i % 2 == 0 ? a : c, 64 + 97 * i);
       end
@@ -537,6 +548,8 @@
           fail($sformatf("port %0d: %0d, %0d and %0d refreshes", k, refresh_seen[k][a], refresh_seen[k][c], refresh_seen[k][d]));
         for (int q = 0; q < PRIOS; q++)
           load_credit(k, q, 200);
+        drain(k);
+        watchdog_restart(k, (k + 5) % PRIOS);
       end
       2: begin
         // requests for f held by the MAC for one cycle and for two leave the refresh of e alone
@@ -620,6 +633,44 @@
       @(negedge clk);
     wait_cycles(cycles);
     pause_hold[k] = 1'b0;
+  endtask
+
+  // A second XOFF starts the watchdog from zero, so the quanta of the first one must not count.
+  task automatic watchdog_restart(int k, int q);
+    set_port(k, LOSSLESS, cfg_lossless[k] | 8'(1 << q));
+    set_prio(k, q, GMIN, 4);
+    set_prio(k, q, WATCHDOG, 150);
+
+    // first XOFF, held for about 30 quanta, then XON as the queue drains
+    stall_mode[k] = 3;
+    for (int i = 0; i < 24; i++)
+      send(k, q, 128);
+    wait_request(k, q, 1'b1, 600);
+    wait_cycles(130);
+    stall_mode[k] = 0;
+    wait_request(k, q, 1'b0, 600);
+    if (m_drop_mode[k][q])
+      fail($sformatf("port %0d priority %0d: the watchdog fired in the first XOFF", k, q));
+
+    // second XOFF, until the watchdog ends it
+    stall_mode[k] = 3;
+    for (int i = 0; i < 24; i++)
+      send(k, q, 128);
+    wait_request(k, q, 1'b1, 600);
+    wait_request(k, q, 1'b0, 1200);
+    check_watchdog_time(k, q);
+    stall_mode[k] = 0;
+  endtask
+
+  task automatic wait_request(int k, int q, bit xoff, int limit);
+    int waited;
+    waited = 0;
+    while (d_xoff[k][q] != xoff && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (d_xoff[k][q] != xoff)
+      fail($sformatf("port %0d priority %0d: no %s request within %0d cycles", k, q, xoff ? "XOFF" : "XON", limit));
   endtask
 
   // The watchdog counts quanta from the cycle the priority entered XOFF, a few cycles before that XOFF was taken.
@@ -921,9 +972,63 @@
     end
   endtask
 
+  // A priority starts a frame at most every three cycles, so frames of three beats still leave back to back.
+  task automatic three_beat_frames(int k, int q);
+    int frames;
+    int base;
+    int waited;
+    int idle;
+    longint first;
+    frames = 24;
+    stall_mode[k] = 3;
+    for (int i = 0; i < frames; i++)
+      send(k, q, 33 + (5 * i) % 16);
+    wait_sent(k);
+    wait_cycles(20);
+    base = n_delivered[k][q];
+    stall_mode[k] = 0;
+    waited = 0;
+    while (!tx_open[k] && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    first = tx_last_any[k];
+    while (n_delivered[k][q] < base + frames && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    idle = int'(tx_last_any[k] - first) + 1 - 3 * frames;
+    if (n_delivered[k][q] < base + frames || idle != 0)
+      fail($sformatf("port %0d priority %0d: %0d frames of three beats left with %0d idle cycles", k, q,
+                     n_delivered[k][q] - base, idle));
+  endtask
+
+  // A frame can complete in the cycle in which the only frame queued before it starts. Pairs of frames,
+  // the second one to twelve beats long, put that cycle at every distance from the first one's end.
+  task automatic complete_at_start(int k, int q);
+    for (int beats = 1; beats <= 12; beats++) begin
+      send(k, q, 64);
+      send(k, q, 16 * beats, 40);
+    end
+    wait_sent(k);
+  endtask
+
   // R5: fab_tx_ready low for 1 to 10 cycles at every beat of a frame
   task automatic test_stalls();
     credits_everywhere('{0, 2, 5, 7});
+    for (int k = 0; k < PORTS; k++) begin
+      running++;
+      fork
+        automatic int port = k;
+        begin
+          three_beat_frames(port, port % 2 == 0 ? 2 : 5);
+          complete_at_start(port, port % 2 == 0 ? 2 : 5);
+          running--;
+        end
+      join_none
+    end
+    wait_running();
+
     for (int k = 0; k < PORTS; k++) begin
       stall_mode[k] = 2;
       for (int i = 0; i < 100; i++)
@@ -1306,6 +1411,14 @@
                      merged(prio_resets[i], own_value(k, q, 16 + i, prio_masks[i]), own_strobe(k, q, 16 + i), prio_masks[i]));
     end
 
+    // Lanes left out of a write keep their ones: all ones, then zeros through lanes 3 to 1.
+    for (int q = 0; q < PRIOS; q++)
+      for (int i = 0; i < 7; i++) begin
+        write_reg(prio_addr(3, q, prio_fields[i]), 32'hFFFF_FFFF);
+        write_reg(prio_addr(3, q, prio_fields[i]), 32'h0, 4'hE);
+        expect_reg(prio_addr(3, q, prio_fields[i]), prio_masks[i] & 32'hFF);
+      end
+
     // back to the reset values
     pulse_reset(1'b1, 1'b0, 8);
     wait_cycles(20);
@@ -1319,6 +1432,8 @@
     logic [31:0] data;
     logic [1:0] response;
     bit done;
+    int minimums [2];
+    minimums = '{200, 24};
 
     register_sweep();
 
@@ -1452,21 +1567,24 @@
     end
     write_reg(IRQ_MASK, 32'h00);
 
-    // Cut frames walk their cells back while a jumbo frame of the same priority leaves, all below
-    // the guaranteed minimum, so a sent cell and a returned one often leave in the same cycle.
-    for (int k = 0; k < PORTS; k++) begin
-      int q;
-      q = (k + 2) % 8;
-      set_prio(k, q, GMIN, 200);
-      send(k, q, 9216);
-      for (int i = 0; i < 6; i++)
-        send_broken(k, q, 2, 2000, 60 + 3 * i);
-      send(k, q, 64);
+    // Cut frames walk their cells back while a jumbo frame of the same priority leaves, so a sent cell
+    // and a returned one often leave in the same cycle: first all below the guaranteed minimum, then
+    // with most of the jumbo frame in the shared pool.
+    foreach (minimums[round]) begin
+      for (int k = 0; k < PORTS; k++) begin
+        int q;
+        q = (k + 2) % 8;
+        set_prio(k, q, GMIN, minimums[round]);
+        send(k, q, 9216);
+        for (int i = 0; i < 6; i++)
+          send_broken(k, q, 2, 2000, 60 + 3 * i);
+        send(k, q, 64);
+      end
+      for (int k = 0; k < PORTS; k++)
+        drain(k);
     end
-    for (int k = 0; k < PORTS; k++) begin
-      drain(k);
+    for (int k = 0; k < PORTS; k++)
       set_prio(k, (k + 2) % 8, GMIN, 16);
-    end
 
     // counters load on a write and count on from there
     write_reg(prio_addr(2, 4, RX_FRAMES), 1000);
