@@ -253,4 +253,23 @@ RTL of the trial netlist.
      - Put these nets on M6 and M7 with repeaters placed along them, or add
        a register stage in the pipe where the latency budget allows.
      - Top timing at the extracted layout.
-     - open: -292 ps (sulmona_pfc-06)
+     - in part (commit ``36e97a9``): the register bus and the reset cross
+       the strip through relays a quarter of the strip apart, and the AXI
+       outputs come straight from flops. Setup at the top's tree met at
+       +0.6 ps (sulmona_pfc-07, placement parasitics); the fabric beats to
+       the north pins (-318 ps at global route) stay open.
+   * - C15
+     - The partition's register tree is built by the tree builder over the
+       whole core, so some of its levels stand in the north band and feed
+       leaves in the middle band across the north tier. On the routed
+       partition the tree came out up to 200 ps from its estimate, and the
+       boundary groups spread from 197 ps early to 112 ps late against the
+       58.8 ps port-skew limit.
+     - high
+     - Build one tree per band, each from its own root fed from the middle
+       band's root, so that no tree level crosses a tier, and balance the
+       boundary groups after routing in both directions.
+     - Port skew at the extracted partition (sign-off clocks).
+     - open: early groups get delay stages after routing (pfc_port-18),
+       late groups are not yet handled
+
