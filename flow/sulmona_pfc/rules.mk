@@ -142,14 +142,14 @@ $(eval $(call top_stage,10_eco,$(TOP)/10_drt.odb,flow/sulmona_pfc/partition_view
   STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1,3h))
 
 # final database, DEF, netlist and parasitics
-$(TOP)/stamps/final: flow/sulmona_pfc/11_final.tcl flow/sulmona_pfc/partition_views.tcl $(TOP)/10_eco.odb \
+$(TOP)/stamps/final: flow/sulmona_pfc/11_final.tcl flow/sulmona_pfc/partition_views.tcl $(TOP)/10_drt.odb \
     $(TOP_COMMON) content-check
 	@flow/common/stamp.sh $@ $(filter-out content-check,$^)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/stamps/final
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_STAGE_ENV) STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1 \
-	  STAGE_IN=$(CURDIR)/$(TOP)/10_eco.odb STAGE_OUT=$(CURDIR)/$(TOP)/final.odb \
+	  STAGE_IN=$(CURDIR)/$(TOP)/10_drt.odb STAGE_OUT=$(CURDIR)/$(TOP)/final.odb \
 	  /usr/bin/time -f "11_final %e s, %M kB" -o $(TOP)/logs/11_final.time \
 	  timeout 1h openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/sulmona_pfc/11_final.tcl \
 	  > $(TOP)/logs/11_final.log 2>&1 || { tail -20 $(TOP)/logs/11_final.log; exit 1; }
