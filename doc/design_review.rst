@@ -273,3 +273,12 @@ RTL of the trial netlist.
      - open: early groups get delay stages after routing (pfc_port-18),
        late groups are not yet handled
 
+   * - C16
+     - After the buffer has turned over, back-to-back one-beat frames take a
+       cell every cycle, and the free-cell caches refill more slowly, so a
+       cell is refused with about 480 cells free and the frame is dropped.
+     - high
+     - Let allocation keep up with one cell a cycle, and add a bench test of
+       one-beat frames after turnover.
+     - Bench test of back-to-back one-beat frames after turnover.
+     - open: found by a probe (run bench-02); no test in the bench yet
