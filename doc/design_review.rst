@@ -282,3 +282,14 @@ RTL of the trial netlist.
        one-beat frames after turnover.
      - Bench test of back-to-back one-beat frames after turnover.
      - open: found by a probe (run bench-02); no test in the bench yet
+   * - C17
+     - With the AXI outputs straight from control flops, the four-state
+       check of the netlist finds s_axi_*ready, s_axi_bvalid, s_axi_rvalid
+       and irq unknown for 4 cycles after the first reset: the divider's
+       toggle flop has no reset, so the control flops see no known edge
+       during that reset.
+     - high
+     - Give the divider a defined state under reset, or hold the outputs low
+       until the control domain has seen its reset.
+     - Four-state check of the netlist (run checks-02).
+     - open: fails since commit ``36e97a9`` (run checks-02)

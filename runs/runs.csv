@@ -28,3 +28,4 @@ checks-01,8428389,both,own checks on the routed levels,-465.4,,-208.8,,,,flat ti
 sulmona_pfc-06-signoff,8428389 (flow of f3e6559),sulmona_pfc,full signoff run (SIGNOFF FAIL),-291.9,,-76.9,,,,netlist name clash stops the netlist checks; slack; clock slew 307 ps; scan_en unbuffered; macros LEF differs from the views the top was built on; mutants pass; drc (1241 of 6204 windows) lvs routing antenna placement grid pass
 sulmona_pfc-07,0e20132,sulmona_pfc,global route (stopped in hold repair),-305.8,-8806.7,-354.5,,,,relays along the strip (C14): setup +0.6 ps at the tree on placement parasitics (was -170); at global route the fabric beats of ports 0 and 7 miss by 306 ps and hold misses inside the scheduler group; stopped after 2 h of hold repair
 pfc_port-18,9f72240,pfc_port,detailed route + final extraction (ECO stage stopped in its detailed route),-297.9,-24932.7,-215.3,0,1,,scan_en tree and port buffers; tree leads -25 to +41 ps and 1522 hold buffers at the estimate; routed tree detours across the north tier (C15); ECO repaired to -67/-62 ps on the estimate but its detailed route counted 1.6 million violations and was stopped
+checks-02,9830a74,both,scan flush and four-state check on the newest netlists,,,,,,,scan flush passes on the partition (4 chains) and the top (36 chains); four-state netlist check fails: 6 AXI outputs unknown 4 cycles after the first reset since 36e97a9

@@ -74,8 +74,8 @@ Closed:
 - Synthesis and placement of both levels on the designed floorplan, with the
   four scan chains per partition and four in the top, and setup met at
   placement on both (runs `pfc_port-01`, `sulmona_pfc-04`).
-- The project's own checks: four-state reset check, scan flush, SLVT share and
-  utilization.
+- The project's own checks: four-state reset check of the RTL, scan flush,
+  SLVT share and utilization.
 
 Open (each with its figure in `signoff/pending` and `runs/`):
 - Partition timing: setup -298 ps and hold -215 ps at the extraction
@@ -108,6 +108,10 @@ Open (each with its figure in `signoff/pending` and `runs/`):
   levels routed). The partition's scan flush passes on its final netlist.
 - The partition's IR drop on VSS is 1.77% against its 0.8% share, first
   measured in run `pfc_port-18`.
+- The four-state check of the netlists fails since the AXI outputs come
+  straight from control flops (commit `36e97a9`): six control outputs are
+  unknown for 4 cycles after the first reset (run `checks-02`, design
+  review C17). The scan flush passes on both levels' newest netlists.
 - RTL freeze is not declared: the top RTL changed for C14 (commit
   `36e97a9`), and the one-beat refusal needs a partition RTL change.
 
