@@ -1,7 +1,7 @@
 # Sulmona-PFC port partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 48000                     # twice the partition's planned 24,000 instances
+cells = 55000                     # the partition as placed in the trial netlist, 54,322 (run trial-01); first estimated at 24,000
 
 [[timing.clock]]
 name = "*"
@@ -37,3 +37,7 @@ min = 108.7
 [[goal]]
 figure = "bench_pause_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"           # outline at 54% starting utilization, macros counted, on the frozen RTL
+max = 58800

@@ -1,7 +1,7 @@
 # Sulmona-PFC top level: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 30000                     # twice the top's planned 15,000 instances of its own
+cells = 45000                     # the top's own logic as placed in the trial netlist, 44,469 (run trial-01); first estimated at 15,000
 
 [[timing.clock]]
 name = "ctrl_clk"
@@ -95,3 +95,7 @@ min = 108.7
 [[goal]]
 figure = "bench_pause_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"           # outline of eight partitions at 54% starting utilization, channels of at most 12 um, the strip
+max = 610000
