@@ -40,6 +40,7 @@
       "rtl/drr_scheduler.sv",
       "rtl/quanta_timebase.sv",
       "rtl/irq_rollup.sv",
+      "rtl/fabric_slice.sv",
       "rtl/sulmona_pfc.sv",
       "tb/sulmona_pfc_tb.sv"
     ],

@@ -23,6 +23,7 @@
     "rtl/drr_scheduler.sv",
     "rtl/quanta_timebase.sv",
     "rtl/irq_rollup.sv",
+    "rtl/fabric_slice.sv",
     "rtl/sulmona_pfc.sv"
   ],
   "inc": [],

@@ -6,10 +6,11 @@ requirements and working concrete cases through it. Each finding below gives
 the failing case, its severity, the change made to the plan, and the test or
 run that covers it. A second reading of the plan later added the cases C1 to
 C5. The change of the partition floorplan (south tier on the core's edge,
-run pfc_port-12) was reviewed the same way and added C6 to C11. The state
-column says what has been run so far, and names the run. The
-testbench runs are those of the Sulmona-PFC plan, Verification plan, on the
-RTL of the trial netlist.
+run pfc_port-12) was reviewed the same way and added C6 to C11. The fabric
+output slice that the top gained after the RTL freeze reopened R5 and added
+R13, and a recount of the reset stages added R14. The state column says what
+has been run so far, and names the run. The testbench runs are those of the
+Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
 
 .. list-table::
    :header-rows: 1
@@ -63,12 +64,22 @@ RTL of the trial netlist.
    * - R5
      - ``fab_tx_ready`` falls at full rate and a four-entry skid buffer
        behind registered stages loses beats or never raises ready again.
-     - medium
-     - No register in the top on the beat path. The egress register drives
-       the pins through repeaters and waits on the pin's ready.
-     - Testbench run ``scheduler``: ready low for 1 to 10 cycles at every
-       beat offset. Flat timing from the egress register to the pins.
-     - bench passes (``stalls`` run); flat timing open
+       Reopened after the freeze: with no register on the beat path, the
+       outer partitions' beats miss the fabric output budget by 146 ps at
+       SS (``output_setup``, run sulmona_pfc-10) and the flat timing check
+       by 175 ps.
+     - high
+     - First, no register in the top on the beat path. Now a two-entry
+       register slice per port beside the fabric pins, with the valid, the
+       beat and the ready to the partition all from registers. It passes a
+       beat every cycle while ``fab_tx_ready`` is high and holds exactly two
+       while it is low. A cell is released when its last beat enters the
+       slice (R13).
+     - Testbench run ``stalls``: ready low for 1 to 10 cycles at every beat
+       offset. Fabric output budgets at the top's sign-off, flat timing
+       from the egress register to the slice.
+     - closed in the RTL: every bench run passes with the slice; the top's
+       sign-off and the flat timing check are not yet rerun on it
    * - R6
      - Allocation follows cell parity, so a traffic pattern can put every
        link access on one 256x32 macro at a full access per cycle.
@@ -119,6 +130,40 @@ RTL of the trial netlist.
        registers.
      - Hold at FF on every macro pin after the tree, buffer count recorded.
      - open: lead 37 to 94 ps at SS but -18 to 37 ps at FF, 2,008 hold buffers (pfc_port-15); see C7
+   * - R13
+     - The slice moves the point at which the partition sees a beat taken.
+       With two one-beat frames in the slice and ``fab_tx_ready`` low for
+       30 cycles, ``OCCUPANCY`` reads two cells lower than under the rule
+       that a cell counts until its last beat is taken on ``fab_tx_``, and
+       a cell can be admitted that this rule drops.
+     - medium
+     - A cell leaves when its last beat enters the block's fabric output
+       stage, and its frame counts in ``TX_FRAMES`` then. The interface
+       states this rule and that the stage holds at most two beats per
+       port, and the reference model releases cells at the stage.
+     - Testbench case ``fabric_stall_occupancy``: ``fab_tx_ready`` low for at
+       least 50 cycles with the slice full, ``OCCUPANCY`` and ``TX_FRAMES``
+       read against the model. The model's self-tests.
+     - specification and model changed; the model's self-tests pass, and
+       its output stage matches the slice's RTL cycle by cycle on random
+       traffic; the bench case is not yet run
+   * - R14
+     - The plan counted 7 core edges, 8 with a late synchronizer, from
+       ``rst_n`` to the partition's units, but the partition copies its
+       boundary reset once more per unit group. ``mac_rx_ready`` and
+       ``pause_req_valid`` fall on edge 8, or 9 when late, so with ``rst_n``
+       low for the specified 8 cycles and a late synchronizer they fall
+       after ``rst_n`` has risen.
+     - medium
+     - The minimum core reset is 9 cycles. The interface gives the edge on
+       which each output falls: ``fab_tx_valid`` 6, ``mac_rx_ready`` and
+       ``pause_req_valid`` 8, each one edge later when the synchronizer is
+       late.
+     - Testbench run ``resets`` at 9 cycles, released on each phase, and
+       the four-state check at 9 cycles.
+     - specification changed; an RTL simulation reads edges 6 and 8, and 7
+       and 9 with the synchronizer held back an edge; the four-state check
+       passes at 9 cycles; the bench is not yet run at 9
    * - C1
      - A frame dropped part way is returned as one chain to one free list,
        so a cell of the other parity is addressed at the wrong row and a cell
@@ -191,7 +236,8 @@ RTL of the trial netlist.
      - Re-derive the fabric budget on the new die, or narrow the
        partition's ``fab_tx_`` pin span.
      - Top timing after routing, flat timing.
-     - open
+     - open; the budget is re-derived for the fabric slice (R5), which gives
+       the run a whole cycle
    * - C9
      - The north band holds the register map (about 2,230 um2) with the
        egress register and boundary registers, about 64% of its area before
@@ -404,7 +450,8 @@ RTL of the trial netlist.
        up to 150 ps at extraction (267 ps before); the beat still takes
        about 620 ps from the partition's pin to the port, and its required
        time counts from top registers that came out later than the
-       partitions' registers (C21).
+       partitions' registers (C21). The beats are now registered beside the
+       pins (R5).
    * - C23
      - With the resistance-aware global route, the repair that follows it
        can stop the stage: in run pfc_port-22, repair_design buffered a net

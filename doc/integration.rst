@@ -32,6 +32,17 @@ East    ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``    73
 
 The supplies ``VDD`` and ``VSS`` are on the M9 straps.
 
+Each port's ``fab_tx_`` pins are driven from a two-entry register slice that
+stands beside them, and ``fab_tx_ready`` goes straight into it, so the
+block's 590 ps output and 470 ps input budgets at these pins start and end
+at registers. A beat reaches the pins one cycle after the partition sends
+it. While
+``fab_tx_ready`` is low the slice holds at most two beats, and they leave
+without a gap once it rises. The port frees a cell, and counts its frame in
+``TX_FRAMES``, when the last beat enters the slice, so ``OCCUPANCY`` and
+``TX_FRAMES`` can run up to two cells ahead of what the fabric has taken
+(Sulmona-PFC interface, Fabric transmit).
+
 Clocks
 ------
 
@@ -77,20 +88,23 @@ must run while a reset is held.
 ==============  =======  =====================================================
 Pin             Minimum  Effect
 ==============  =======  =====================================================
-``rst_n``       8 clk    Clears the core domain: every buffer, counter, credit
+``rst_n``       9 clk    Clears the core domain: every buffer, counter, credit
                 cycles   count and core register. Traffic stops.
 ``ctrl_rst_n``  8 clk    Clears the AXI4-Lite side only. Traffic, registers
                 cycles   and counters are not affected.
 ==============  =======  =====================================================
 
-Shorter pulses are not allowed. During a core reset ``mac_rx_ready``,
-``pause_req_valid`` and ``fab_tx_valid`` are low from at most 4 ``clk``
-cycles after ``rst_n`` falls, and ``mac_rx_ready`` rises within 16 cycles
-after it rises. A frame that the reset cuts on ``fab_tx_`` is never finished,
-so the fabric must discard an open frame when the next one starts. The AXI
-slave answers an access that the core reset interrupts with SLVERR. After a
-control reset alone, the slave accepts nothing until an access already in the
-core domain has finished, which takes at most 32 ``clk`` cycles.
+Shorter pulses are not allowed. Counting the first rising edge of ``clk``
+after ``rst_n`` falls as edge 1, a core reset takes ``fab_tx_valid`` low
+after edge 6 and ``mac_rx_ready`` and ``pause_req_valid`` after edge 8, or
+one edge later when the synchronizer resolves late, so every output is low
+before a reset of the minimum length ends. ``mac_rx_ready`` rises within 16
+cycles after ``rst_n`` rises. A frame that the reset cuts on ``fab_tx_`` is
+never finished, so the fabric must discard an open frame when the next one
+starts. The AXI slave answers an access that the core reset interrupts with
+SLVERR. After a control reset alone, the slave accepts nothing until an
+access already in the core domain has finished, which takes at most 32
+``clk`` cycles.
 
 Fabric credit restart
 ~~~~~~~~~~~~~~~~~~~~~

@@ -42,24 +42,25 @@ high, from at most 4 ``clk`` cycles after the later of the two falls. Its
 first low cycle after such a common reset is not fixed, so the master follows
 ``ctrl_phase`` after every reset.
 
-Each raw reset is synchronized on ``core_clk`` by two flip-flops. Both resets
-must be held low for at least 8 ``clk`` cycles. This covers the synchronizer,
-the three-stage reset pipeline to the port partitions, and at least two
-``ctrl_clk`` edges inside the control domain's reset, also when the clock
-divider restarts at the end of a common reset. Shorter pulses are not allowed.
-A reset may start in any cycle, in the middle of any transfer.
+Each raw reset is synchronized on ``core_clk`` by two flip-flops. ``rst_n``
+must be held low for at least 9 ``clk`` cycles and ``ctrl_rst_n`` for at
+least 8. The core reset's length lets it reach the last output register (see
+the table below) before the pin rises, also when the synchronizer resolves a
+cycle late. The control reset's length gives at least two ``ctrl_clk`` edges
+inside the control domain's reset, also when the clock divider restarts at
+the end of a common reset. Shorter pulses are not allowed. A reset may start
+in any cycle, in the middle of any transfer.
 
 A core reset (``rst_n``) alone does the following:
 
 * Every buffer is emptied, all frames and partial frames are lost, every
   register of the core domain returns to its reset value, and every
   counter is cleared.
-* ``mac_rx_ready``, ``pause_req_valid`` and ``fab_tx_valid`` are low from at
-  most 8 ``clk`` cycles after ``rst_n`` falls until the reset ends. The delay
-  is the synchronizer, the reset pipeline and the partition's boundary and
-  output registers. No beat,
+* ``mac_rx_ready``, ``pause_req_valid`` and ``fab_tx_valid`` fall on the
+  edges given in the table below and stay low until the reset ends. No beat,
   credit return or pause handshake is taken while the core domain is in reset.
-  A frame cut by the reset on ``fab_tx_`` is never finished.
+  A frame cut by the reset on ``fab_tx_`` is never finished, and the beats
+  held in the fabric output stage are discarded.
 * ``mac_rx_ready`` rises within 16 ``clk`` cycles after ``rst_n`` rises.
 * Fabric credit counts are zero and credit returns are ignored until software
   loads the counts again (see the credit table below). The fabric still holds
@@ -69,6 +70,23 @@ A core reset (``rst_n``) alone does the following:
   reset. An access that was accepted before the reset and not yet answered is
   answered with SLVERR (a read returns 0). After the reset ends, the next
   access is carried out normally.
+
+Each output below is low after the rising edge of ``clk`` given, counting
+the first rising edge after ``rst_n`` falls as edge 1. When the synchronizer
+resolves the fall a cycle late, every output falls one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Low after edge
+     - Synchronizer late
+   * - ``fab_tx_valid``
+     - 6
+     - 7
+   * - ``mac_rx_ready``, ``pause_req_valid``
+     - 8
+     - 9
 
 A control reset (``ctrl_rst_n``) alone does the following:
 
@@ -203,6 +221,27 @@ arrived (store and forward).
 ``fab_tx_ready`` may fall and rise in any cycle. With ``fab_tx_ready`` held
 high and frames waiting, the port sends one beat every cycle.
 
+Each port's beats leave through an output stage beside the fabric pins that
+holds at most two beats. ``fab_tx_valid`` and the beat come straight from its
+registers, and ``fab_tx_ready`` goes straight into them. The stage adds one
+cycle between the port's dequeue and the pins. When ``fab_tx_ready`` falls,
+the stage keeps the beat on ``fab_tx_``, takes the port's next beat as soon
+as the port has one, and then takes no more until ``fab_tx_ready`` is high
+again. From then on, with ``fab_tx_ready`` high, the held beats and those
+after them leave one every cycle, without a gap.
+
+A cell leaves the port when its last beat enters the output stage, not when
+the fabric takes it. From then on it no longer counts in ``OCCUPANCY``, and
+its frame counts in ``TX_FRAMES`` if that was the frame's last beat (see
+Admission). While ``fab_tx_ready`` is low, ``OCCUPANCY`` can therefore read up
+to two cells fewer in all priorities together than the cells whose last beat
+the fabric has not taken yet, and ``TX_FRAMES`` can count up to two
+frames that the fabric has not finished taking. For example, with two
+one-beat frames of priority 5 waiting and ``fab_tx_ready`` low for 30
+cycles, ``OCCUPANCY[5]`` reads 0 and ``TX_FRAMES[5]`` has counted both frames,
+although neither has left on ``fab_tx_``. Admission works on the same counts,
+so the two cells can be given to new frames while the fabric stalls.
+
 Fabric credits (per port)
 -------------------------
 
@@ -310,8 +349,8 @@ Admission decides per cell, when the first beat of the cell is accepted, and
 counts in cells. The following are kept per priority ``q``:
 
 * ``occupancy[q]``: cells held by the priority, from allocation until the
-  last beat of the cell is taken on ``fab_tx_``, or until the cell is
-  returned after a drop.
+  last beat of the cell enters the fabric output stage (see Fabric
+  transmit), or until the cell is returned after a drop.
 * ``headroom_used[q]``: the part of ``occupancy[q]`` admitted under rule 4
   below.
 * ``shared_used[q] = max(0, occupancy[q] - headroom_used[q] - GMIN[q])``.
@@ -334,16 +373,18 @@ already stored return to the free lists, and stay counted in
 ``occupancy[q]`` until they have returned. The rest of the frame's beats are
 still accepted at full rate and discarded. The frame counts once in
 ``DROP_FRAMES[q]``. A frame admitted whole counts in ``RX_FRAMES[q]`` when
-its last beat arrives.
+its last beat arrives, and in ``TX_FRAMES[q]`` when its last beat enters the
+fabric output stage.
 
-When a cell of priority ``q`` leaves (sent or returned), ``headroom_used[q]``
-falls by one if it is above 0, and ``occupancy[q]`` always falls by one. Up to
-two cells can leave in one cycle, one sent and one returned. In a cycle with
-releases and an allocation on one priority, the releases apply first, each
-taking a headroom cell while there is one, and the allocation after them.
-Releases reach the counts one cycle after the cell leaves, so a cell may be
-refused in that cycle that would have been admitted a cycle later. Admission
-never admits more than the rules allow.
+When a cell of priority ``q`` leaves (sent into the output stage or
+returned), ``headroom_used[q]`` falls by one if it is above 0, and
+``occupancy[q]`` always falls by one. Up to two cells can leave in one cycle,
+one sent and one returned. In a cycle with releases and an allocation on one
+priority, the releases apply first, each taking a headroom cell while there
+is one, and the allocation after them. Releases reach the counts one cycle
+after the cell leaves, so a cell may be refused in that cycle that would have
+been admitted a cycle later. Admission never admits more than the rules
+allow.
 
 XOFF and XON, for a lossless priority not in watchdog drop mode:
 

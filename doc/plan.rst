@@ -139,16 +139,24 @@ has not yet answered.
 ``dequeue`` keeps the two grants in a FIFO and executes them in order. It
 starts a frame only when the rest of the grant covers the frame's cells and
 bytes, so a frame never stops part way for lack of credit. It follows the list
-one cell ahead of the reads, reads the words into an egress buffer, drives
-``fab_tx_`` from its egress register, frees every cell once its last word is
-read, and reports on ``deq_done_`` what the grant used. The top refunds the
-rest. The loop from a grant to its completion and the next grant is eight to
-ten cycles, which costs no bandwidth because a grant covers many frames.
+one cell ahead of the reads, reads the words into an egress buffer, hands
+the beats from its egress register to the top's fabric slice, frees every
+cell once its last word is read, and reports on ``deq_done_`` what the grant
+used. The top refunds the rest. The loop from a grant to its completion and
+the next grant is eight to ten cycles, which costs no bandwidth because a
+grant covers many frames.
 
 Every signal between a partition and the top is registered at both ends,
-except the fabric beats. The egress register drives the ``fab_tx_`` pins
-through repeaters alone and waits on the pin's ``fab_tx_ready``, so no beat
-is ever between registers when the fabric stops.
+except ``fab_tx_ready``, which the partition uses straight from its pin. The
+egress register sends each beat across the strip to a ``fabric_slice``
+beside the fabric pins, a two-entry register slice that drives ``fab_tx_``
+from its output register and returns a registered ready. The slice's second
+entry catches the beat sent in the cycle in which the fabric stops, so the
+ready can come from a register and the run across the strip gets a whole
+cycle in both directions. For the partition, a beat is sent when the slice
+takes it. The cell is released and counted then, up to two beats before the
+fabric takes it (Sulmona-PFC interface, Fabric transmit). The slice adds one
+cycle from the egress register to the pins.
 
 Units
 -----
@@ -204,6 +212,9 @@ Units
    ``clock_reset``      Reset synchronizers, the reset pipeline, the clock
                         divider, ``ctrl_phase`` and the control-domain reset
                         hold.
+   ``fabric_slice``     One per port, beside the fabric pins. Two beats of
+                        the fabric output, with the valid, the beat and the
+                        ready returned to the partition all from registers.
    ===================  ======================================================
 
 Memories, clock gates and synchronizers are used only behind their wrappers:
@@ -226,9 +237,10 @@ Group               Bits   Notes
                            comes from a register.
 ``pause_req_``      138    Driven from registers. ``pause_req_ready``
                            completes the handshake combinationally.
-``fab_tx_``         140    Driven from the egress register. ``fab_tx_ready``
-                           advances it through at most two gate levels,
-                           because it arrives late.
+``fab_tx_``         140    Driven from the egress register to the top's
+                           slice. ``fab_tx_ready`` comes from the slice's
+                           register and advances the egress register
+                           through at most two gate levels.
 ``deq_``            60     Grants in and completions out.
 ``qstat_``          64     Frame-ready flag and head-frame cells per priority.
 ``reg_``            81     Register bus. One request is outstanding at a time
@@ -240,8 +252,8 @@ Group               Bits   Notes
 ``scan_``           9      Four chains and the enable.
 ==================  =====  ===================================================
 
-Every input from the top is registered at the boundary before use, and every
-output to the top comes from a register.
+Every input from the top but ``fab_tx_ready`` is registered at the boundary
+before use, and every output to the top comes from a register.
 
 Clocks
 ------
@@ -397,6 +409,8 @@ The AXI4-Lite slave, the bridge and the control clock gate sit at the west
 end of the strip, beside the AXI pins. The schedulers, the credit table, the
 timebase and the interrupt roll-up sit at its centre, beside the fabric pins,
 which take the middle 400 um of the north edge with ``clk`` at the centre.
+Each port's fabric slice stands in the strip's top rows under that port's
+50 um of the fabric pins.
 The top routes on M2 to M7. M8 and M9 carry power over the whole die. Pin
 sides are listed in the Sulmona-PFC integration notes.
 
@@ -679,18 +693,37 @@ E6                     Spare.
 Reset length
 ~~~~~~~~~~~~
 
-Both resets must be held for at least 8 ``clk`` cycles. The pin must stay low
-until the reset has cleared the last stage it passes, so that the whole
-domain is in reset when the pin rises. The core reset takes two synchronizer
-flops, three pipeline stages and the partition's boundary register to reach a
-partition's registers, and one more edge to act there, 7 cycles. The control
-reset takes the two synchronizer flops and then four core cycles for two
-``ctrl_clk`` edges, 6 cycles. A synchronizer may resolve a pulse's edge one
-cycle late, which gives 8 for the core reset, with no cycle spare. The third
-stage was added because one stage could not cross half the strip in a cycle
-(design review C14), so no further stage may be added. At the end of a
-common reset the hold counter adds the control domain's two edges after the
-divider restarts, whatever the pulse length.
+The core reset must be held for at least 9 ``clk`` cycles and the control
+reset for at least 8. The pin must stay low until the reset has reached the
+last output register, so that the whole domain is in reset when the pin
+rises. Counting the first rising edge after ``rst_n`` falls as edge 1, the
+core reset passes these registers:
+
+====  ====================================================  =================
+Edge  Register                                              Unit
+====  ====================================================  =================
+1, 2  Synchronizer                                          ``clock_reset``
+3     Stage 1                                               ``clock_reset``
+4     Stage 2, one per half of the die                      ``clock_reset``
+5     Stage 3 beside each partition, ``port_rst_n``         ``clock_reset``
+6     ``fab_tx_valid`` in the slice, and the partition's    ``fabric_slice``,
+      boundary register                                     ``pfc_port``
+7     The partition's copy per unit group                   ``pfc_port``
+8     ``mac_rx_ready`` and ``pause_req_valid``              ``rx_ingress``,
+                                                            ``pause_gen``
+====  ====================================================  =================
+
+A synchronizer may resolve the pin's edge one cycle late, which moves every
+row one edge later. The last outputs then fall on edge 9, so the pin must be
+low for 9 cycles, with no cycle spare. The earlier count of 8 left out the
+partition's copy per unit group, which is there for fan-out (design review
+R14). The third pipeline stage was added because one stage could not cross
+half the strip in a cycle (design review C14), so a further stage would
+lengthen the reset again. The control reset takes the two synchronizer flops
+and then four core cycles for two ``ctrl_clk`` edges, 6 cycles, or 7 when
+late, which leaves one cycle of its 8 spare. At the end of a common reset
+the hold counter adds the control domain's two edges after the divider
+restarts, whatever the pulse length.
 
 Port budgets
 ------------
@@ -710,6 +743,11 @@ neighbours' clocks balanced to the same arrival.
    ``s_axi_*``, ``irq``                940         940          ``ctrl_clk``
    Other ports (``ctrl_phase``)        470         470          ``core_clk``
    ==================================  ==========  ===========  ============
+
+The fabric pins' budgets start or end at the fabric slices' registers beside
+the pins. An output then has 551 ps of the cycle for a register's clock to
+output and a few micrometres of wire, and ``fab_tx_ready`` has 671 ps to
+reach the enables of the slice's output register.
 
 In mode ``shift`` every port has 2 ns at 10 ns. The reset pins are
 asynchronous and enter through synchronizers.
@@ -748,7 +786,7 @@ Ports                                             Input (ps)  Output (ps)  Basis
 ================================================  ==========  ===========  ======================================
 ``mac_rx_*``                                      580         580          top's 530 and the port buffer
 ``pause_req_*``                                   520         520          top's 470 and the port buffer
-``fab_tx_*`` (``fab_tx_ready`` in)                880         1,000        top's 470 or 590 and the 800 um run
+``fab_tx_*`` (``fab_tx_ready`` in)                880         900          registered in the top's slice, a cycle in the strip
 ``deq_*``, ``qstat_*``, ``reg_*``                 900         900          registered at both ends, a cycle in the strip
 ``quanta_tick``, ``irq``, ``rst_n``               900         900          registered at both ends, a cycle in the strip
 ``scan_*`` (``func``)                             900         900          two cycles at the top, see below
@@ -759,21 +797,22 @@ The registered signals leave the partition 241 ps of the cycle after the 35 ps
 of uncertainty, for a pin buffer and a register's setup or clock to output
 (about 140 ps at SS). The strip's run then has 900 ps, of which it needs about
 550. This holds only while the last top register before each partition,
-``rst_n``'s last pipeline stage included, stands within 900 um of the
-partition's pins.
+``rst_n``'s last pipeline stage and the fabric slice included, stands within
+900 um of the partition's pins. Port 0's slice is about 730 um from its
+farthest ``fab_tx_`` pin, and the slice's reset comes from the stage-3
+register above the partition's reset pin, about as far.
 
-The fabric beats are the tight case, because no register stands between the
-partition's egress register and the fabric pins. For a beat, the flat path
-adds up to 35 ps of uncertainty, 590 ps outside the die, 410 ps in the strip
-and about 100 ps for the egress register's clock to output and its output
-inverter in LVT, which is 1,135 of the 1,176 ps. The 41 ps left covers the
-egress registers' clock offset from the mean arrival. With RVT repeaters in
-the strip the path misses, and an RVT egress register leaves it 5 ps. The
-strip therefore routes the beats on M6 with LVT repeaters no more than 200 um
-apart, and the partition keeps its egress registers beside the ``fab_tx_``
-pins. ``fab_tx_ready`` leaves
-the partition 261 ps for its pin buffer, the fan-out to the egress register's
-enables and at most two gate levels.
+The fabric beats were the tight case while the egress register drove the
+fabric pins through the strip with no register between. The flat path then
+added 35 ps of uncertainty, 590 ps outside the die, 410 ps in the strip and
+about 100 ps for the egress register, 1,135 of the 1,176 ps. On the
+extracted top of run sulmona_pfc-10 the outer ports missed the fabric output
+budget by 146 ps at SS and the flat timing check by 175 ps. With the slice,
+a beat crosses the strip as a registered signal with a whole cycle, and only
+the slice's own registers face the 590 ps and 470 ps pin budgets.
+``fab_tx_ready`` keeps its 880 ps budget, which leaves the partition 261 ps
+for its pin buffer, the fan-out to the egress register's enables and at most
+two gate levels, while the run from the slice's register needs about 550.
 
 In ``func`` the top gives its scan ports two cycles, because scan data is not
 selected there and the 1.7 mm run from the east edge to port 0 takes about
@@ -803,7 +842,8 @@ Verification plan
 -----------------
 
 The specification and a Python reference model come before the RTL. The model
-covers admission, pause generation, the watchdog and the scheduler's order.
+covers admission, pause generation, the watchdog, the fabric output stage and
+the scheduler's order.
 Two small Murphi models check the pause request protocol between ``pause_gen``
 and the transmit MAC, and the ``link_manager`` pipeline cycle by cycle. They
 are run by ``make model``, outside CI.
@@ -827,11 +867,14 @@ watchdog    Refresh, the watchdog and its interrupt, drop mode until the
 scheduler   DRR shares and credits, and a priority out of credits while
             another keeps draining (R2).
 stalls      ``fab_tx_ready`` low for 1 to 10 cycles at every beat of a frame
-            (R5).
+            (R5). The case ``fabric_stall_occupancy`` holds it low for at
+            least 50 cycles with the fabric slice full and reads
+            ``OCCUPANCY`` and ``TX_FRAMES`` against the model (R13).
 parity      Alternating priorities that would load one link memory, and drops
             part way on both cell parities (R6).
 resets      Each reset alone in mid-traffic, released on each phase, both at
-            the minimum length, and one reset inside the other.
+            the minimum length (9 cycles for ``rst_n``, 8 for
+            ``ctrl_rst_n``), and one reset inside the other (R14).
 bridge      A reset of either domain in every cycle of an access to port 7,
             with the next access checked for its own data (R3 and R4).
 registers   The register map, byte lanes, holes and unmapped regions, a write
@@ -862,6 +905,16 @@ bench test) and the divider's state in a common reset (C17, the four-state
 check of the netlist). Coverage runs in CI from the freeze on. A later RTL
 change needs a reason from a report, a review finding or a failing test,
 and the commit names it.
+
+One such change followed. Sign-off run sulmona_pfc-10 missed the fabric
+output budget by 146 ps at SS (``output_setup``), and the flat timing check
+missed by 175 ps, because the outer partitions' beats crossed up to 700 um of
+the strip to the mid-edge pins within the 590 ps budget. The top therefore
+gained a ``fabric_slice`` per port beside the fabric pins (design review R5),
+which moves the point at which a cell is released to the slice (R13). The
+partition's RTL is unchanged, and its ``fab_tx_`` budgets become those of a
+registered port. The recount of the reset stages (R14) changed the minimum
+core reset to 9 cycles without an RTL change.
 
 Known risks
 -----------

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Reference model of one Sulmona-PFC port: admission, pause requests and the DRR grant order."""
+"""Reference model of one Sulmona-PFC port: admission, pause requests, the fabric output stage and the DRR
+grant order."""
 
 import argparse
 import dataclasses
@@ -166,17 +167,80 @@ class PauseGen:
         return taken, to_xoff, fire
 
 
+@dataclasses.dataclass(frozen=True)
+class Beat:
+    """One fabric beat as far as the counts see it."""
+
+    prio: int
+    cell_end: bool = True
+    frame_end: bool = True
+    tag: int = 0
+
+
+class OutputStage:
+    """The port's fabric output stage, two beats between the partition and the fab_tx_ pins.
+
+    The stage takes the partition's beat when its registered ready is high, and the pins take
+    the beat on fab_tx_ when fab_tx_ready is high. Its ready falls only once it holds two beats,
+    so a beat passes every cycle while fab_tx_ready stays high. After a reset it holds nothing
+    and takes no beat in its first cycle.
+    """
+
+    def __init__(self):
+        self.out = None
+        self.skid = None
+        self.ready = False
+
+    def held(self):
+        return [beat for beat in (self.out, self.skid) if beat is not None]
+
+    def step(self, offer=None, fab_tx_ready=True):
+        """Run one cycle; return (beat taken from the partition, beat taken on fab_tx_), each or None."""
+        taken = offer if (offer is not None and self.ready) else None
+        sent = self.out if (self.out is not None and fab_tx_ready) else None
+        if self.out is None or fab_tx_ready:
+            self.out = self.skid if self.skid is not None else taken
+            self.skid = None
+        elif taken is not None:
+            self.skid = taken
+        self.ready = self.skid is None
+        return taken, sent
+
+
 class Port:
-    """Admission and pause generation joined as in the partition, one cell per call of arrive()."""
+    """Admission, pause generation and the output stage joined as in the block, one call of clock() per cycle.
+
+    A cell leaves the counts when its last beat is taken by the output stage. The release and the
+    count in TX_FRAMES reach the registers one cycle later, as every release does.
+    """
 
     def __init__(self, config):
         self.config = config
         self.admission = Admission(config)
         self.pause = PauseGen(config)
+        self.output = OutputStage()
         self.requests = []
+        self.tx_frames = [0] * PRIOS
+        self.delivered = []
+        self.staged = None
         self.cycle = 0
 
-    def clock(self, request=None, release_tx=None, release_drop=None, tick=False, ready=True, free_avail=True):
+    def clock(self, request=None, release_tx=None, release_drop=None, tick=False, ready=True, free_avail=True,
+              offer=None, fab_tx_ready=True):
+        """Run one cycle and return admission's (admitted, rule).
+
+        offer is the partition's beat for the output stage in this cycle. release_tx releases a
+        sent cell directly, for tests that leave the output stage out; it can't be combined with a
+        release from the stage in the same cycle.
+        """
+        staged = self.staged
+        if staged is not None and staged.cell_end:
+            if release_tx is not None:
+                raise ValueError("two sent releases in one cycle")
+            release_tx = staged.prio
+        if staged is not None and staged.frame_end:
+            self.tx_frames[staged.prio] += 1
+
         a = self.admission
         xoff = [a.xoff_cond(q) for q in range(PRIOS)]
         xon = [a.xon_cond(q) for q in range(PRIOS)]
@@ -185,6 +249,10 @@ class Port:
         taken, _, _ = self.pause.step(xoff, xon, empty, tick, ready)
         if taken is not None:
             self.requests.append((self.cycle, taken))
+
+        self.staged, delivered = self.output.step(offer, fab_tx_ready)
+        if delivered is not None:
+            self.delivered.append((self.cycle, delivered))
         self.cycle += 1
         return result
 
@@ -235,6 +303,41 @@ def xoff_xon_points(config, prio, preload=None):
     for _ in range(4):
         port.clock()
     return xoff_at, xon_at, port
+
+
+def frame_beats(prio, length, tag=0):
+    """The beats of a frame of length bytes, 16 to a beat and eight beats to a cell."""
+    count = -(-length // 16)
+    return [Beat(prio, beat % 8 == 7 or beat == count - 1, beat == count - 1, tag) for beat in range(count)]
+
+
+def fabric_stall(prio, lengths, stall=50):
+    """Store frames of one priority, then offer their beats with fab_tx_ready low for stall cycles.
+
+    The partition offers a beat in every cycle, as it does within a frame. Returns what the
+    registers hold on the last cycle of the stall (occupancy, TX_FRAMES, beats taken on fab_tx_,
+    beats held in the output stage) and the port once every frame has left.
+    """
+    port = Port(PortConfig())
+    beats = []
+    for tag, length in enumerate(lengths):
+        frame = frame_beats(prio, length, tag)
+        for beat in frame:
+            if beat.cell_end:
+                port.clock(request=prio)
+        beats.extend(frame)
+    port.clock()
+
+    stalled = None
+    for cycle in range(stall + len(beats) + 4):
+        if cycle == stall:
+            stalled = (list(port.admission.occupancy), list(port.tx_frames), len(port.delivered),
+                       port.output.held())
+        offer = beats[0] if beats else None
+        port.clock(offer=offer, fab_tx_ready=cycle >= stall)
+        if port.staged is not None:
+            beats.pop(0)
+    return stalled, port
 
 
 def drr_shares(quantum, frame_bytes, grants=4000):
@@ -306,6 +409,18 @@ def command_pause(args):
         print(f"  cycle {cycle}: class_enable {request.class_enable:#04x} time {times}")
 
 
+def command_stall(args):
+    lengths = [int(v, 0) for v in args.lengths.split(",")]
+    stalled, port = fabric_stall(args.prio, lengths, args.stall)
+    occupancy, tx_frames, delivered, held = stalled
+    q = args.prio
+    print(f"priority {q}, fab_tx_ready low for {args.stall} cycles:")
+    print(f"  OCCUPANCY {occupancy[q]}, TX_FRAMES {tx_frames[q]}, beats taken on fab_tx_ {delivered}, "
+          f"beats in the output stage {len(held)}")
+    print(f"  after the stall: OCCUPANCY {port.admission.occupancy[q]}, TX_FRAMES {port.tx_frames[q]}, "
+          f"beats taken on fab_tx_ {len(port.delivered)}")
+
+
 def command_drr(args):
     quantum = parse_list(args.quantum, [9216] * PRIOS)
     frames = parse_list(args.frame_bytes, [1500] * PRIOS)
@@ -330,12 +445,17 @@ def main(argv=None):
         p.add_argument("--headroom")
         p.add_argument("--hysteresis")
         p.add_argument("--preload", help="occupancy of other priorities, e.g. 0:90")
+    p = sub.add_parser("stall")
+    p.add_argument("--prio", type=int, required=True)
+    p.add_argument("--lengths", required=True, help="frame lengths in bytes, e.g. 16,16")
+    p.add_argument("--stall", type=int, default=50)
     p = sub.add_parser("drr")
     p.add_argument("--quantum")
     p.add_argument("--frame-bytes")
     p.add_argument("--grants", type=int, default=4000)
     args = parser.parse_args(argv)
-    {"admit": command_admit, "pause": command_pause, "drr": command_drr}[args.command](args)
+    commands = {"admit": command_admit, "pause": command_pause, "stall": command_stall, "drr": command_drr}
+    commands[args.command](args)
     return 0
 
 

@@ -8,10 +8,15 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[1]))
 from pfc_model import (  # noqa: E402
     PRIOS,
     Admission,
+    Beat,
+    OutputStage,
     PauseGen,
+    Port,
     PortConfig,
     drr_shares,
+    fabric_stall,
     fill_until_drop,
+    frame_beats,
     xoff_xon_points,
 )
 
@@ -183,3 +188,85 @@ def test_release_without_cells_is_refused():
     a = Admission(PortConfig())
     with pytest.raises(ValueError):
         a.step(release_tx=5)
+
+
+def test_output_stage_passes_a_beat_every_cycle():
+    stage = OutputStage()
+    stage.step()
+    sent = []
+    for tag in range(20):
+        taken, out = stage.step(Beat(0, tag=tag), fab_tx_ready=True)
+        assert taken.tag == tag
+        sent.append(out)
+    assert sent[0] is None
+    assert [beat.tag for beat in sent[1:]] == list(range(19))
+
+
+def test_output_stage_holds_two_beats_while_stalled():
+    stage = OutputStage()
+    stage.step()
+    offer = Beat(0, tag=0)
+    for _ in range(30):
+        taken, out = stage.step(offer, fab_tx_ready=False)
+        assert out is None
+        if taken is not None:
+            offer = Beat(0, tag=taken.tag + 1)
+    assert [beat.tag for beat in stage.held()] == [0, 1]
+    assert not stage.ready
+    sent = []
+    for _ in range(4):
+        taken, out = stage.step(offer, fab_tx_ready=True)
+        sent.append(out)
+        if taken is not None:
+            offer = Beat(0, tag=taken.tag + 1)
+    assert [beat.tag for beat in sent] == [0, 1, 2, 3]
+
+
+def test_one_beat_frames_leave_at_the_output_stage():
+    stalled, port = fabric_stall(5, [16, 16], stall=30)
+    occupancy, tx_frames, delivered, held = stalled
+    assert occupancy[5] == 0
+    assert tx_frames[5] == 2
+    assert delivered == 0
+    assert [beat.tag for beat in held] == [0, 1]
+    cycles = [cycle for cycle, _ in port.delivered]
+    assert cycles[1] == cycles[0] + 1
+    assert port.tx_frames[5] == 2
+
+
+def test_long_frame_counts_until_its_cells_enter_the_stage():
+    stalled, port = fabric_stall(2, [1500, 64], stall=50)
+    occupancy, tx_frames, delivered, held = stalled
+    assert occupancy[2] == 13
+    assert tx_frames[2] == 0
+    assert delivered == 0
+    assert len(held) == 2
+    assert len(port.delivered) == len(frame_beats(2, 1500)) + len(frame_beats(2, 64))
+    assert port.admission.occupancy[2] == 0
+    assert port.tx_frames[2] == 2
+
+
+def test_cells_in_the_stage_make_room_for_admission():
+    port = Port(PortConfig())
+    while port.clock(request=0)[0]:
+        pass
+    assert port.admission.occupancy[0] == 144
+    offer = [Beat(0, tag=0), Beat(0, tag=1), Beat(0, tag=2)]
+    for _ in range(10):
+        port.clock(offer=offer[0], fab_tx_ready=False)
+        if port.staged is not None:
+            offer.pop(0)
+    assert port.admission.occupancy[0] == 142
+    assert port.tx_frames[0] == 2
+    admitted, rule = port.clock(request=0, offer=offer[0], fab_tx_ready=False)
+    assert admitted and rule == 3
+
+
+def test_stage_release_and_direct_release_conflict():
+    port = Port(PortConfig())
+    port.clock(request=1)
+    port.clock(request=1)
+    port.clock(offer=Beat(1))
+    port.clock(offer=Beat(1))
+    with pytest.raises(ValueError):
+        port.clock(release_tx=1)

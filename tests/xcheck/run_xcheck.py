@@ -53,7 +53,7 @@ def main():
                         help="gate netlists of the top and the partition, in place of the RTL")
     parser.add_argument("--models", type=Path, required=True, help="folder written by tests/sim_models.py")
     parser.add_argument("--patch", type=Path, help="RTL patch, applied to a copy")
-    parser.add_argument("--reset-cycles", type=int, default=8)
+    parser.add_argument("--reset-cycles", type=int, default=9)
     parser.add_argument("--run-cycles", type=int, default=200)
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)

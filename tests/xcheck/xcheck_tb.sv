@@ -5,7 +5,7 @@ module xcheck_tb;
 
   // run control
   real period_ns = 1.176;
-  int  reset_cycles = 8;
+  int  reset_cycles = 9;
   int  run_cycles = 200;
   bit  netlist = 0;
 
