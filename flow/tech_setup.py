@@ -16,9 +16,11 @@ LEVELS = {
     "sulmona_pfc": {"signal": ("M2", "M7"), "clock": ("M4", "M7"), "supply_top": "M9"},
 }
 
-# Clock buffers take the first threshold voltage of the flow, because the
-# insertion budget is the tightest in the design.
-CLOCK_VT = "LVT"
+# Clock buffers take the fastest threshold voltage, because the insertion
+# budget is the tightest in the design. With LVT buffers the partition's
+# registers sat 375 ps behind its clock pin at SS (run pfc_port-22), and the
+# clock cells are under 2% of the instances, well inside the SLVT share.
+CLOCK_VT = "SLVT"
 HOLD_VT = "RVT"
 
 # Share of the neighbouring tracks taken, per level. It weights the dense and

@@ -2,6 +2,9 @@
 
 source $::env(FLOW_DIR)/common/stage.tcl
 
+# the clock cells' threshold voltage, from the technology set-up
+set clock_tag [lindex [split [lindex $clock_cells 0] _] end]
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(STAGE_REPORTS)
 
@@ -124,7 +127,7 @@ if {$channel_x eq ""} {
 # refused, and the SPEF reader took the net's nodes for the driver's pins
 # (run pfc_port-17). insert_buffer appends a number to the names given.
 proc chain_buffer {net name x y} {
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx24_ASAP7_75t_L \
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx24_ASAP7_75t_$::clock_tag \
     -location [list $x $y] -buffer_name $name -net_name ${name}_net
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -186,7 +189,7 @@ foreach iterm [$root_net getITerms] {
   lassign [[$iterm getInst] getLocation] x y
   dict lappend region_sinks [region_of $y] $iterm
 }
-set region_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set region_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_$clock_tag]
 set region_roots [dict create]
 dict for {region iterms} $region_sinks {
   set sum_x 0
@@ -235,7 +238,7 @@ dict for {region buffer} $region_roots {
     continue
   }
   insert_buffer -net [get_nets [$root_net getName]] -load_pins [get_pins [$buffer getName]/A] \
-    -buffer_cell BUFx24_ASAP7_75t_L \
+    -buffer_cell BUFx24_ASAP7_75t_$clock_tag \
     -location [list [expr {$channel_x - 4.0}] [expr {double($mouth_y - 2 * $row) / $dbu}]] \
     -buffer_name clock_feed_$region -net_name clock_feed_${region}_net
   puts $summary [format "region %-10s fed through a buffer of its own at the crossing's south mouth" $region]
@@ -245,7 +248,7 @@ legalize
 
 set tree_buffers [lsearch -all -inline -regexp $clock_cells {^BUFx([4-9]|1[0-9])}]
 clock_tree_synthesis -clk_nets [lmap buffer [dict values $region_roots] {[[$buffer findITerm Y] getNet] getName}] \
-  -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+  -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_$clock_tag -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 120
@@ -273,8 +276,11 @@ proc pin_arrival {pin {corner slow}} {
 
 
 # region feeds
-# Each region's registers should arrive at the same mean. A region more than
-# 10 ps ahead of the latest gets a BUFx4 stage in its feed, one a round.
+# Each region's registers should arrive at the latest region's mean. A BUFx4
+# stage in a feed adds about 23 ps at slow, more than twice the 10 ps that a
+# round-by-round loop allowed, so the regions overshot the latest one in turn
+# and each was padded again (17 stages, run pfc_port-22). Each early region's
+# stage count is now set at once from the delay of its first stage.
 proc region_means {} {
   upvar #0 region_roots region_roots
   set means [dict create]
@@ -290,25 +296,44 @@ proc region_means {} {
   }
   return $means
 }
+
+proc add_region_stage {region} {
+  upvar #0 region_roots region_roots region_stages region_stages
+  set buffer [dict get $region_roots $region]
+  set feed [[$buffer findITerm A] getNet]
+  insert_buffer -net [get_nets [$feed getName]] -buffer_cell BUFx4_ASAP7_75t_L \
+    -load_pins [get_pins [$buffer getName]/A] -buffer_name region_delay_$region_stages \
+    -net_name region_delay_net_$region_stages
+  incr region_stages
+}
+
 set region_stages 0
-for {set round 0} {$round < 12} {incr round} {
-  estimate_parasitics -placement
-  set means [region_means]
-  set latest [tcl::mathfunc::max {*}[dict values $means]]
-  set added 0
-  dict for {region buffer} $region_roots {
-    if {![dict exists $means $region] || [dict get $means $region] >= $latest - 10.0} {
-      continue
-    }
-    set feed [[$buffer findITerm A] getNet]
-    insert_buffer -net [get_nets [$feed getName]] -buffer_cell BUFx4_ASAP7_75t_L \
-      -load_pins [get_pins [$buffer getName]/A] -buffer_name region_delay_$region_stages \
-      -net_name region_delay_net_$region_stages
-    incr region_stages
-    incr added
+estimate_parasitics -placement
+set before [region_means]
+set latest [tcl::mathfunc::max {*}[dict values $before]]
+set early {}
+dict for {region mean} $before {
+  if {[dict exists $region_roots $region] && $latest - $mean > 12.0} {
+    lappend early $region
+    add_region_stage $region
   }
-  if {$added == 0} {
-    break
+}
+if {[llength $early]} {
+  legalize
+  estimate_parasitics -placement
+  set after [region_means]
+  foreach region $early {
+    set step [expr {[dict get $after $region] - [dict get $before $region]}]
+    if {$step <= 1.0} {
+      puts "Error: a delay stage moved the $region registers by [format %.1f $step] ps"
+      exit 1
+    }
+    set count [expr {round(($latest - [dict get $before $region]) / $step)}]
+    puts $summary [format "region %-10s %.1f ps early, %d stages of %.1f ps" $region \
+      [expr {$latest - [dict get $before $region]}] $count $step]
+    for {set k 1} {$k < $count} {incr k} {
+      add_region_stage $region
+    }
   }
   legalize
 }
@@ -363,7 +388,7 @@ foreach iterm $boundary_clocks {
   lassign [[$iterm getInst] getLocation] x y
   dict lappend bins "[expr {$x / (20 * $dbu)}] [expr {$y / (10 * $dbu)}]" $iterm
 }
-set group_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set group_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$clock_tag]
 set groups {}
 dict for {key iterms} $bins {
   for {set first 0} {$first < [llength $iterms]} {incr first 16} {
@@ -469,7 +494,7 @@ foreach group $groups {
   }
 }
 if {[llength $north_groups] > 0} {
-  set north_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] north_clock_root]
+  set north_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$clock_tag] north_clock_root]
   set north_net [odb::dbNet_create $block north_clock_net]
   $north_net setSigType CLOCK
   [$north_root findITerm A] connect [$clock_port getNet]
