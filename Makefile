@@ -118,7 +118,13 @@ $(eval $(call port_stage,10_drt,$(PORT)/9_grt.odb,,STAGE_CORNERS="slow fast" STA
 $(eval $(call port_stage,10_eco,$(PORT)/10_drt.odb,flow/common/eco.tcl,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
 
 # final database, DEF, netlist, parasitics and abstract
-$(PORT)/stamps/final: flow/pfc_port/11_final.tcl $(PORT)/$(PORT_FINAL_FROM).odb $(PORT_COMMON) content-check
+# The abstract gives each M6 supply strap as 5.4 um pieces. The IR analysis
+# feeds a block's current at one point of each pin shape, so with whole
+# straps each partition's 152 mA entered the top's grid through one column
+# of vias on its centre line (2.7% of drop against 0.2% with the pieces, on
+# the same grid).
+$(PORT)/stamps/final: flow/pfc_port/11_final.tcl flow/pfc_port/supply_pins.py $(PORT)/$(PORT_FINAL_FROM).odb \
+    $(PORT_COMMON) content-check
 	@flow/common/stamp.sh $@ $(filter-out content-check,$^)
 
 $(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v $(PORT)/final.spef $(PORT)/views/pfc_port.lef &: $(PORT)/stamps/final
@@ -128,6 +134,7 @@ $(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v $(PORT)/final.spef $(PORT)/v
 	  /usr/bin/time -f "11_final %e s" -o $(PORT)/logs/11_final.time \
 	  timeout 1h openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/pfc_port/11_final.tcl \
 	  > $(PORT)/logs/11_final.log 2>&1 || { tail -20 $(PORT)/logs/11_final.log; exit 1; }
+	python3 flow/pfc_port/supply_pins.py --lef $(PORT)/views/pfc_port.lef
 	@cat $(PORT)/logs/11_final.time $(PORT)/reports/final_summary.txt
 
 # GDS, streamed from the final DEF with the platform's layer map and the

@@ -483,7 +483,14 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        latest root only.
      - Register insertion and spread at the tree stage; flat clock check
        on the extracted levels.
-     - open: found in run pfc_port-22
+     - fixed in the flow (commit ``2581433``). A delay stage adds about
+       25 ps, more than twice the loop's 10 ps tolerance, so each round
+       left a different region the latest and the others were padded to
+       it. Each early region now gets its stages at once, counted from its
+       first stage's delay. At the tree stage of run pfc_port-23, with
+       SLVT clock cells as well, the feeds take 5 stages, the registers'
+       insertion is 281.7 ps (mean) with 49.9 ps of spread, and the
+       boundary groups need 15 delay stages instead of 85.
    * - C25
      - The top's final report, which loads both corners in one session,
        reads -260 ps of setup at SS on ``scan_in[32]`` into the control
