@@ -52,7 +52,7 @@ load_ff = 5.0
 name = ["fab_tx_*"]
 modes = ["func"]
 input_ns = [0.0, 0.880]
-output_ns = [0.0, 1.000]
+output_ns = [0.0, 0.900]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
