@@ -234,3 +234,5 @@ model:
 .PHONY: ci
 ci:
 	tests/ci.sh
+
+include handoff.mk

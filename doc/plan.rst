@@ -41,13 +41,17 @@ counters, about 15,700 cells in ``port_regs``), the exact one-cycle admission
 every frame of 64 bytes and more (10,200 and 9,800). ASAP7's cells are small,
 so a register-heavy design counts many of them per function.
 
-The buffer depth barely moves these counts. Depths from 384 to 512 cells use
-the same sixteen data macros (row ``c div 2`` stays below 256) and change only
-a few counter widths, and a depth of 640 would need 320 rows, which the
-256-row macros don't have. We therefore keep the planned 512 cells. The
-figures come from the partition's placement on the trial netlist and the
+The figures come from the partition's placement on the trial netlist and the
 top's placement with a provisional partition abstract, and are kept in the
 runs record.
+
+The buffer depth barely moves these counts. Depths from 384 to 512 cells use
+the same sixteen data macros (row ``c div 2`` stays below 256) and the same
+9-bit cell numbers, and a depth of 640 would need 320 rows, which the
+256-row macros don't have. Synthesized with 384 cells (run ``p384-synth``),
+the partition has 54,662 standard cells against 54,386 with 512, or 43,173
+against 43,095 without buffers, inverters and ties, and 7,127 flops at both
+depths. The smaller buffer saves nothing, and we keep the planned 512 cells.
 
 Data flow in a partition
 ------------------------
