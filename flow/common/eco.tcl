@@ -17,6 +17,10 @@ proc eco_extract {spef} {
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  # The nets that the repair adds or changes take the placement estimate.
+  # Over the extraction alone the timer gave them wire-load models (EST-0027)
+  # and the repair saw them with almost no wire (ECO of run pfc_port-22).
+  estimate_parasitics -placement
   # Each corner reads the extraction on its own, or the fast corner keeps
   # part of the estimate.
   foreach corner $::corners {
