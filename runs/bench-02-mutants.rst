@@ -11,14 +11,14 @@ Mutant      Test and the behaviour it checks                                    
 ==========  ==================================================================  ===============================================
 21          ``registers``: write strobes over all seven configuration fields    GMIN[2] of port 3 reads 0xfe, expected 0xff
             of every priority; lanes left out of a write keep their value
-107         ``watchdog``: a priority leaves XOFF and enters it again; the      the watchdog released XOFF after 468 cycles
+107         ``watchdog``: a priority leaves XOFF and enters it again; the       the watchdog released XOFF after 468 cycles
             watchdog counts from the second entry                                against 652.8
 19          ``stalls``: 24 three-beat frames leave back to back                 6 idle cycles among 24 frames
 98          ``stalls``: frame pairs ending in every cycle relative to each      frames leave out of arrival order
             other leave complete and in order
-92          ``admission``: framing errors mixed with short frames while the    71 frames never left, FREE_CELLS 0x1ee
+92          ``admission``: framing errors mixed with short frames while the     71 frames never left, FREE_CELLS 0x1ee
             fabric stalls; every admitted frame leaves
-17          ``registers``: the cut-frame step repeated with the priority in    THRESHOLD[0] reads 0xa7, expected 0xc0
+17          ``registers``: the cut-frame step repeated with the priority in     THRESHOLD[0] reads 0xa7, expected 0xc0
             the shared pool
 ==========  ==================================================================  ===============================================
 
@@ -56,3 +56,25 @@ cell is then refused for lack of space while about 480 cells are free, and
 the frame is dropped, which the specification allows only when no cell is
 free. The probe that showed it is not in the bench, and the RTL is not fixed
 in this commit.
+
+Fresh-clone CI runs
+-------------------
+
+In the run table, bench-02 also stands for the landing check run from a
+fresh clone of commit ``8970662``, which passed 8 of 8 steps in about 56
+minutes. The landing check was timed again from fresh clones of later
+commits, each by ``.ci/run`` with an empty HOME. Every run passed 8 of 8
+steps, and every one took longer than the 20 minutes that CI aims at.
+
+===========  =======  ==========================================================
+Commit       Minutes  Notes
+===========  =======  ==========================================================
+``f779352``  40       the top's bench, mutants and coverage step alone took 30
+                      minutes
+``ddc00b0``  35       after the partition's floorplan and power grid changed
+``54b9904``  40       the calibrated estimate, the resistance-aware route and
+                      the top's hold stages
+===========  =======  ==========================================================
+
+When the runs of ``f779352`` and ``54b9904`` were made, the commits after
+each changed only records, documents and ``signoff/pending``.

@@ -104,3 +104,9 @@ came out at 843 ps mean against about 804 ps for the partitions' registers
 (429 ps to the pin plus the view's 375 ps). The fast-corner hold figure of
 this two-corner session counts the core-to-control paths with mixed
 latencies; sign-off times one corner at a time.
+
+Against the insertion limit of 595 ps, the partition's own register
+insertion (375 ps mean in its slow view) takes most of the budget by
+itself. The trunk's 429 ps to the partitions' clock pins, down from about
+460 ps in sulmona_pfc-09 (design review C21), is then more than the 220 ps
+that are left.

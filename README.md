@@ -7,34 +7,28 @@ them in 64 KB of SRAM in per-priority lists, admits or drops each cell by
 per-priority thresholds, and asks the transmit MAC for IEEE 802.1Qbb pause
 frames. The top (`sulmona_pfc`) holds the AXI4-Lite register slave, the
 deficit round-robin schedulers and fabric credits, the pause-quanta timebase
-and the interrupt roll-up. Both levels are built at full size: eight
-partitions with 18 SRAMs each, 144 SRAMs in all.
+and the interrupt roll-up. Both levels are built at full size, with eight
+partitions of 18 SRAMs each, 144 SRAMs in all.
 
-![Top level routed in detail (run sulmona_pfc-10, with the partition of run pfc_port-22 merged in): eight partitions in a row, the strip along the north edge; routing metals only](runs/sulmona_pfc_routed.png)
+![Top level routed in detail in run sulmona_pfc-10, with the partition of run pfc_port-22 merged in, showing the eight partitions in a row and the strip along the north edge in routing metals only](runs/sulmona_pfc_routed.png)
 
-![Partition routed in detail (run pfc_port-22): SRAM tiers north and south, the middle band between them; routing metals only](runs/pfc_port_routed.png)
-
-**The design is not signed off.** The RTL is frozen at commit `0eb6bd7`.
-Both levels are routed on it. The partition (run `pfc_port-22`, flow of
-commit `533a50e`) now estimates its wires' capacitance from a calibration
-against the extraction, buffers every wire over 150 um and routes critical
-nets on the less resistive layers: its extracted setup is -121 ps against
--649 ps before, hold at FF -6.5 ps, and one router marker is left. Its
-full sign-off run ends **SIGNOFF OPEN** with 24 checks passed: the open
-items (setup, two port registers' skew, slew on long nets and one M4
-spacing marker) are all rows of `signoff/pending`, and the repair that
-would take them, the ECO on the routed database, has not run yet. The top
-(run `sulmona_pfc-10`) was rebuilt in one pass on the partition's final
-views, with a triple-width trunk of six stages and a hold repair at each
-corner alone; it routes with no violation. Its full sign-off run ends
-SIGNOFF FAIL with 22 checks passed: the crossings, LEF comparison and DRC
-(the trunk's M6.W.3 markers are gone) pass and fail only on pending rows
-that are now removed; IR drop fails (3.9% against 1.7%, not analysed yet);
-setup misses by 92 ps inside the strip and 146 ps on the fabric outputs
-(C22), and hold at FF by 4.4 ps. The figures below come from the commits
-and runs they name.
+The routed partition of run `pfc_port-22`, with its SRAM tiers north and
+south and the middle band between them, is shown in
+[runs/pfc_port_routed.png](runs/pfc_port_routed.png).
 
 ## Targets and measured results
+
+**The design is not signed off.** Neither level has given SIGNOFF PASS. The
+partition's latest sign-off run (`pfc_port-22`) ended SIGNOFF OPEN, and the
+top's (`sulmona_pfc-10`) ended SIGNOFF FAIL.
+
+The routed figures come from runs `pfc_port-22` and `sulmona_pfc-10`, which
+built the RTL frozen at commit `0eb6bd7` with the flow up to commit
+`533a50e`, and from the project's own checks on those layouts (run
+`checks-06`). The testbench figures come from run `checks-03` on the same
+RTL. Each row names the run or commit that its figure comes from. Nothing
+committed after `533a50e` is in these figures, and the changes since then
+are listed as open below.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
@@ -56,131 +50,192 @@ and runs they name.
 | Stage margins hold after routing | every path | 88 partition and 280 top endpoints lose their margin (443 and 403 before the calibration) | `make check-margin`, run `checks-06` |
 | Size | about 207,000 instances planned | about 554,000 placed instances | run `trial-01` |
 
-The size is more than twice the first estimate. The plan gives the measured
-counts and why the buffer depth stays at 512 cells.
+The size is more than twice the first estimate. The Sulmona-PFC plan
+(section Levels) gives the measured counts and the reason the buffer depth
+stays at 512 cells.
 
-## What is closed and what is open
+## Status
 
-Closed:
-- Specification (`doc/interface.rst`), plan, integration notes and the design
-  review table, with every review finding covered by a run or listed open.
-- Murphi models of the pause request protocol and of the link manager with
-  its paired free lists (`make model`, both pass), and the Python reference
-  model.
-- RTL of every unit of both levels, frozen at commit `0eb6bd7`
-  (`doc/plan.rst`, Verification plan). The self-checking testbench passes
-  all eleven runs on both levels, line and branch coverage is 100% with one
-  listed exclusion, and the mutant run caught 28 of 30 and 17 of 20 control
-  mutants (run `checks-03`); the partition's sign-off runs catch 26 of 30
-  and 18 of 20, with the survivors listed in `runs/pfc_port-21-signoff.rst`
-  and the same ones again in `pfc_port-22`.
-- Four-state reset check of the RTL and of both levels' final netlists,
-  the scan flush through all 36 chains of both final netlists, SLVT share
-  and the partition's starting utilization (run `checks-06`). The netlist checks' bad inputs each fail as expected on the
-  legalized partition of `pfc_port-22` (`make check-cases`, run
-  `checks-05`).
-- Constraints of both levels in both modes. `signoff --early` passes on the
-  partition's placed database and the top's synthesized netlist.
+### Closed
+
+- The specification (Sulmona-PFC interface), the plan, the integration
+  notes and the design review. Every review finding is covered by a run or
+  listed as open.
+- The Murphi models of the pause request protocol and of the link manager
+  with its paired free lists, which both pass (`make model`), and the
+  Python reference model.
+- The RTL of every unit of both levels, frozen at commit `0eb6bd7`
+  (Sulmona-PFC plan, Verification plan). On it the self-checking testbench
+  passes all eleven runs on both levels, line and branch coverage is 100%
+  with one listed exclusion, and the mutant run catches 28 of 30 mutants
+  and 17 of 20 control mutants (run `checks-03`). The partition's sign-off
+  runs catch 26 of 30 and 18 of 20, and the record of sign-off run
+  `pfc_port-21` lists the survivors.
+- The four-state reset check of the RTL and of both final netlists, the
+  scan flush through all 36 chains, the SLVT share and the partition's
+  starting utilization (run `checks-06`). Each bad input of the netlist
+  checks fails as expected (`make check-cases`, run `checks-05`).
+- The constraints of both levels in both modes. `signoff run --early`
+  passes in CI on the partition's placed database and on the top's
+  synthesized netlist.
 - Synthesis, placement, clock trees and routing of both levels on the
-  designed floorplan, with the four scan chains per partition and four in
-  the top; the top built in one pass on the routed partition's final views
-  (runs `pfc_port-22` and `sulmona_pfc-10`). The top's trunk keeps its
-  triple-width rule through global route and the top routes with no
-  violation.
-- Partition LVS (the traced layout matches its netlist) and IR drop pass
-  at sign-off (run `pfc_port-22`); the top's LVS, routing, crossings,
-  DRC (including the trunk's width rule) and LEF comparison pass at
-  sign-off (run `sulmona_pfc-10`).
+  designed floorplan, with four scan chains in each partition and four in
+  the top (runs `pfc_port-22` and `sulmona_pfc-10`). The top is built in
+  one pass on the routed partition's final views. Its trunk keeps the
+  triple-width rule through global route, and it routes with no violation.
+- At sign-off the partition's LVS and IR drop pass (run `pfc_port-22`), and
+  so do the top's LVS, routing, crossings, DRC with the trunk's width rule,
+  and LEF comparison (run `sulmona_pfc-10`).
 
-Open (each with its figure in `signoff/pending` and `runs/`):
-- Partition: setup -121 ps, 457 pins over the slew limit, two port
-  registers 75 ps off the mean, one M4 spacing marker (sign-off run
-  `pfc_port-22`, SIGNOFF OPEN). The worst paths run through placement-stage
-  BUFx2 buffers that nothing resized: the repair after the
-  resistance-aware global route stopped on a router error (GRT-0183) and
-  was taken out (C23), and the post-route ECO (`10_eco`) has not completed
-  a run; it needs the machine to itself for about 80 minutes.
-- Partition clock tree: the region feeds padded every region (17 delay
-  stages), so the registers' insertion at the tree stage rose to 410 ps
-  and its spread to 104 ps (C24); cause not found yet.
-- Top clock: the trunk now reaches the partitions at about 429 ps at SS
-  (was about 460), but the top's registers, padded to the partitions'
-  registers at the estimate, sit at 843 ps at extraction (limit 595 ps),
-  later than the partitions' registers (C21). The partition's own
-  register insertion (375 ps mean at SS) takes most of the budget.
-- Top sign-off (run `sulmona_pfc-10`, SIGNOFF FAIL, 22 passed): IR drop
-  3.9% (VDD) and 3.6% (VSS) against 1.7%, worst inside the partitions'
-  footprints, not analysed yet (`sulmona_pfc-09` passed); setup -92 ps
-  (91 endpoints), fabric outputs -146 ps (242, C22), hold -4.4 ps at FF
-  (27); 21 clock pins over the clock slew limit at TT; 549 pins over the
-  slew limit at SS; the partition's own verdict is OPEN (levels). The
-  flow's own final report, with both corners in one session, reads a
-  scan input at -260 ps that sign-off does not list (C25).
-- The project's flat clock, correlation and margin checks fail on these
-  layouts (run `checks-06`): core_clk insertion up to 953 ps with 201 ps
-  of skew, ctrl_clk 928 ps; per-layer capacitance and path delay outside
-  5% although the totals are within 2%; 88 and 280 endpoints lose their
-  stage margin. Flat timing across both levels (`make check-flat`) fails:
-  setup -175 ps at SS on the fabric beats, hold -16 ps on the MAC receive
-  inputs, and -463 ps in shift mode on the register bridge's paths, which
-  the top's sign-off does not list; the difference is not traced.
+### Open in the measured runs
+
+Each of these misses stands in `signoff/pending` with its figure, and the
+run records give the figures and causes in full.
+
+- Partition sign-off (run `pfc_port-22`, SIGNOFF OPEN). The misses are
+  setup, slew on long nets, the skew of two port registers and one M4
+  spacing marker.
+  The worst paths run through placement-stage buffers that nothing
+  resized, because the repair after the resistance-aware global route
+  stopped on a router error and was taken out (Design review, C23).
+- Top sign-off (run `sulmona_pfc-10`, SIGNOFF FAIL with 22 checks passed).
+  The misses are IR drop, setup in the strip and on the fabric outputs
+  (C22), hold at FF on 27 register-bus paths, 21 clock pins over the clock
+  slew limit at TT, 549 pins over the slew limit at SS, and the levels
+  check, which reads the partition's OPEN verdict. The flow's own final report, which loads both corners in one
+  session, reads a scan input at -260 ps that sign-off does not list (C25).
+- Clock insertion and skew, flat and extracted (run `checks-06`). The top's
+  registers came out later than the partitions' registers that they were
+  padded to (C21), and the partition's region feeds padded every region
+  (C24).
+- Global route against extraction and the stage margins (run `checks-06`).
+  The capacitance totals agree within 2%, but the figures per layer and the
+  path delays do not, and 88 partition and 280 top endpoints lose their
+  margin after routing.
+- Flat timing across both levels (run `checks-06`). Besides the fabric
+  beats, it finds hold misses on the MAC receive inputs and, in shift mode,
+  on the register bridge, which the top's sign-off does not list. The
+  difference has not been traced.
+
+### Landed since the measured runs
+
+These changes are committed but not yet measured in a complete layout or
+sign-off run.
+
+- The fabric output slice (commit `f053ae1`). The top has a two-entry
+  register slice per port beside the north fabric pins, so that the outer
+  partitions' beats get a whole cycle to reach it. A cell is now released
+  at the slice, and the core reset must last at least 9 cycles. The
+  testbench case that stalls the fabric behind the slice is still being
+  written.
+- The top's cell count. A synthesis of the top with the slices gives an
+  estimate of about 46,400 logic cells, so the top will exceed its limit of
+  45,000 cells, which was set from the trial netlist before the slice.
+- The partition built as run `pfc_port-23` (commit `2581433`). Its clock
+  tree uses SLVT clock cells and counts the region feeds once, and the
+  design review gives its tree-stage figures (C24). Its `fab_tx_*` outputs
+  are budgeted against the slice. The first full ECO is to run on this
+  partition.
+- The ECO attempt on the routed database of `pfc_port-22` (run
+  `pfc_port-22-eco`). The repair against the extraction took setup from
+  -121.1 ps to -59.4 ps, but its new nets were timed without wire, and the
+  full re-route stood at 2,833 markers after 70 minutes and was stopped
+  without writing a database. Changed nets now get the placement estimate
+  in the ECO.
+- The top's power grid and the partition abstract's supply pins. The IR
+  drop of `sulmona_pfc-10` was traced to each partition's current entering
+  the top's grid through a single via column (its IR-drop record). M8 and
+  M9 are now filled with supply straps, and the abstract gives each M6
+  strap in 5.4 um pieces. Both take effect in the next top build.
+
 ## Running it
+
+### Landing checks
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
 It runs `signoff lock`, the model tests, `signoff run --only
-lock,design,bench,mutants,coverage` on the top and `--only lock,design,bench` on the
-partition, the partition flow through legalization, the top's synthesis on
-partition views from the partition's RTL and pin plan,
-`signoff run --early` on both levels and the floorplan check (which reads
-the partition through legalization), and ends with a
+lock,design,bench,mutants,coverage` on the top and `--only
+lock,design,bench` on the partition, the partition flow through
+legalization, the top's synthesis on partition views from the partition's
+RTL and pin plan, `signoff run --early` on both levels and the floorplan
+check (which reads the partition through legalization). It ends with a
 line `N passed, N failed`.
 
-A run of `.ci/run` from a fresh clone of commit `f779352` (later commits
-change only records, documents and `signoff/pending`), with an empty HOME,
-passed 8 of 8 in 40 minutes, over the 20-minute aim: the top's bench,
-mutants and coverage step alone took 30 minutes. A fresh-clone run of
-commit `ddc00b0`, after the partition's floorplan and power grid changed,
-passed 8 of 8 in 35 minutes, and one of commit `54b9904` (the calibrated
-estimate, the resistance-aware route and the top's hold stages; later
-commits change only records, documents and `signoff/pending`) passed 8 of
-8 in 40 minutes.
+A run of `.ci/run` from a fresh clone of commit `54b9904`, with an empty
+HOME, passed 8 of 8 in 40 minutes, over the 20-minute aim. No later commit
+has been timed from a fresh clone. The earlier fresh-clone runs are in the
+record of run `bench-02`.
 
-Other targets:
+### Sign-off
+
+Sign-off is the installed command `signoff` (see `signoff help`). Each
+level has its configuration in `signoff/` (`pfc_port.toml` and
+`sulmona_pfc.toml`) beside the specification's limits
+(`*.limits.toml`), and every open miss stands in `signoff/pending`. Only
+SIGNOFF PASS signs a level off. `make signoff` rebuilds both levels from a
+clean checkout to GDS, runs `signoff run` on the partition and then on the
+top, runs the project's own checks, and fails unless every step passed.
+It takes hours, so it runs outside CI.
+
+### Make targets
 
 | Target | What it builds |
 |---|---|
 | `make pfc_port-place` | partition from synthesis to detailed placement (`build/pfc_port/7_dpl.odb`) |
-| `make sulmona_pfc-place` | top from synthesis to detailed placement |
 | `make pfc_port-9_grt` | partition through clock tree and global route |
-| `make signoff` | both levels from a clean checkout to GDS, `signoff run` on each, and the project's own checks; outside CI |
-| `make checks` | the project's own checks on the latest databases |
-| `make check-timing` | flat timing, clock tree and flow-result checks on the routed levels |
+| `make pfc_port-gds` | partition to its final database and GDS |
+| `make sulmona_pfc-place` | top from synthesis to detailed placement |
+| `make sulmona_pfc-gds` | top to its final database and GDS, on the partition's final views |
+| `make pfc_port-signoff`, `make sulmona_pfc-signoff` | `signoff run` on one built level |
+| `make signoff` | both levels from a clean checkout, their sign-off and the project's own checks, outside CI |
+| `make checks` | the project's own four-state, scan, SLVT and utilization checks on the latest databases |
+| `make check-timing` | flat timing, clock tree, correlation and margin checks on the routed levels |
+| `make handoff` | hand-off views of both levels in `build/handoff`, with a manifest (`HANDOFF_RUN_PORT` and `HANDOFF_RUN_TOP` name the runs) |
 | `make model` | both Murphi models (needs the `rumur` package), outside CI |
 
-`build/` holds every result and can be a link to a cache folder.
+`build/` holds every result and is not committed. It can be a symbolic link
+to a cache folder (`ln -s /path/to/cache build`).
+
+### Runtimes
+
+| Step | Time | Measured in |
+|---|---|---|
+| `make ci` from a fresh clone | 40 min | commit `54b9904` |
+| Partition, global placement to the final stage | 101 min on 8 threads, detailed route on 14 | run `pfc_port-22` |
+| Top, synthesis to detailed route | 87 min on 8 threads | run `sulmona_pfc-10` |
+| Partition sign-off run | 49 and 50 min, beside the top's build | sign-off runs of `pfc_port-22` |
+| Top sign-off run | 57 min at 14 jobs | sign-off run of `sulmona_pfc-10` |
+| ECO re-route of the partition | stopped unfinished after 70 min on 10 threads | run `pfc_port-22-eco` |
+
+The flow figures add up the stage times in the run records. The project's
+own checks are not timed there.
 
 ## Tools
 
 The project needs these installed tools and uses them where they lie:
-`signoff` (the sign-off command: only its SIGNOFF PASS signs a level off),
-OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 platform of
-OpenROAD-flow-scripts, Verilator 5, Icarus Verilog, KLayout, Python 3 with
-pytest, and Rumur for the models.
 
-## Layout
+- `signoff`, the sign-off command
+- OpenROAD-flow-scripts with OpenROAD, Yosys and the ASAP7 platform
+- Verilator 5 and Icarus Verilog
+- KLayout
+- Python 3 with pytest
+- Rumur and a C compiler, for the models
+
+## Folders
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench |
+| `model/` | Python reference model |
+| `models/` | Murphi models |
 | `designs/` | design descriptions of both levels for sign-off |
 | `constraints/` | SDC per level and mode |
 | `flow/` | technology set-up script and the flow stages of both levels |
 | `signoff/` | locked limits, sign-off configurations, open items |
 | `doc/` | specification, plan, integration notes, design review |
-| `models/`, `model/` | Murphi models and the Python reference model |
-| `tests/` | the project's own checks and the CI script; `tests/cases/` holds their inputs |
+| `tests/` | the project's own checks and the CI script, with their inputs in `tests/cases/` |
 | `runs/` | run table, run records and layout pictures |
