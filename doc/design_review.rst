@@ -8,7 +8,8 @@ run that covers it. A second reading of the plan later added the cases C1 to
 C5. The change of the partition floorplan (south tier on the core's edge,
 run pfc_port-12) was reviewed the same way and added C6 to C11. The fabric
 output slice that the top gained after the RTL freeze reopened R5 and added
-R13, and a recount of the reset stages added R14. The state column says what
+R13, and a recount of the reset stages added R14. Reading the clock figures
+against the plan added R12 and R15. The state column says what
 has been run so far, and names the run. The testbench runs are those of the
 Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
 
@@ -130,6 +131,20 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        registers.
      - Hold at FF on every macro pin after the tree, buffer count recorded.
      - open: lead 37 to 94 ps at SS but -18 to 37 ps at FF, 2,008 hold buffers (pfc_port-15); see C7
+   * - R12
+     - The core clock's skew of 200.6 ps on the extracted levels of runs
+       pfc_port-22 and sulmona_pfc-10 is the sum of terms that no check
+       showed apart: the spread of the trunk at the partitions' pins, the
+       spread inside one partition, and where the top's own registers sit
+       against the partitions'. Against 100 ps, no single fix could be
+       judged.
+     - medium
+     - The clock check prints each term with the totals.
+     - ``make check-clock``, on the layouts of checks-06: trunk spread
+       86.6 ps, partition spread 114.0 ps, top registers from 70.0 ps
+       after the partitions' earliest to 3.9 ps before their latest.
+     - check changed and run on the checks-06 layouts; the terms add up
+       to the skew
    * - R13
      - The slice moves the point at which the partition sees a beat taken.
        With two one-beat frames in the slice and ``fab_tx_ready`` low for
@@ -164,6 +179,17 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - specification changed; an RTL simulation reads edges 6 and 8, and 7
        and 9 with the synchronizer held back an edge; the four-state check
        passes at 9 cycles; the bench is not yet run at 9
+   * - R15
+     - The project's own clock, flat timing, correlation and margin checks
+       fail on the routed levels, but their misses stood only in the
+       README, so ``signoff/pending`` did not show every open item.
+     - low
+     - Each miss of an own check stands in ``signoff/pending`` with its
+       figure and run, under a key without a colon.
+     - ``signoff/pending`` rows check-clock, check-flat,
+       check-correlation and check-margin, from run checks-06.
+     - closed (commit ``f30a2ab``); the rows are rewritten with each
+       checks run
    * - C1
      - A frame dropped part way is returned as one chain to one free list,
        so a cell of the other parity is addressed at the wrong row and a cell

@@ -177,6 +177,29 @@ def check_clock(args):
     table = format_table(["clock", "level", "sinks", "count", "min ps", "max ps", "spread ps"], rows)
 
     verdicts = []
+
+    # terms of the skew
+    # The partitions' mean arrivals differ by the trunk's spread, since every
+    # copy has the same tree behind its pin.
+    for clock in sorted(domains):
+        levels = {level: values for (name, level, kind), values in groups.items()
+                  if name == clock and kind == "register"}
+        ports = {level: values for level, values in levels.items() if level != "top"}
+        if not ports:
+            continue
+        means = {level: sum(values) / len(values) for level, values in ports.items()}
+        own = {level: max(values) - min(values) for level, values in ports.items()}
+        port_all = [value for values in ports.values() for value in values]
+        line = (f"{clock} skew terms: trunk spread {max(means.values()) - min(means.values()):.1f} ps "
+                f"(partition register means {min(means.values()):.1f} to {max(means.values()):.1f} ps), "
+                f"partition spread {max(own.values()):.1f} ps (worst copy)")
+        if "top" in levels:
+            top = levels["top"]
+            line += (f", top registers {min(top):.1f} to {max(top):.1f} ps against the partitions' "
+                     f"{min(port_all):.1f} to {max(port_all):.1f} ps (offset {min(top) - min(port_all):+.1f} "
+                     f"and {max(top) - max(port_all):+.1f} ps)")
+        verdicts.append(line)
+
     for clock in sorted(set(limits) - set(domains)):
         problems.append(f"{clock} reaches no register")
     for clock, domain in sorted(domains.items()):
