@@ -159,9 +159,12 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - Testbench case ``fabric_stall_occupancy``: ``fab_tx_ready`` low for at
        least 50 cycles with the slice full, ``OCCUPANCY`` and ``TX_FRAMES``
        read against the model. The model's self-tests.
-     - specification and model changed; the model's self-tests pass, and
-       its output stage matches the slice's RTL cycle by cycle on random
-       traffic; the bench case is not yet run
+     - closed: the model's self-tests pass, and its output stage matches
+       the slice's RTL cycle by cycle on random traffic. The bench case
+       passes on the slice (commit ``f053ae1``) and fails on the RTL
+       before it (``OCCUPANCY`` 2 where 0 is expected, ``TX_FRAMES`` 0
+       where 2); ``stalls`` fails on copies of the slice that lose,
+       duplicate or swap a beat
    * - R14
      - The plan counted 7 core edges, 8 with a late synchronizer, from
        ``rst_n`` to the partition's units, but the partition copies its
@@ -176,9 +179,11 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        late.
      - Testbench run ``resets`` at 9 cycles, released on each phase, and
        the four-state check at 9 cycles.
-     - specification changed; an RTL simulation reads edges 6 and 8, and 7
-       and 9 with the synchronizer held back an edge; the four-state check
-       passes at 9 cycles; the bench is not yet run at 9
+     - closed: an RTL simulation reads edges 6 and 8, and 7 and 9 with the
+       synchronizer held back an edge; the four-state check passes at 9
+       cycles; ``resets`` checks edges 6 and 8 at 9 cycles and fails when
+       either edge is moved by one. The bench cannot make a synchronizer
+       resolve late, so the 7 and 9 edges rest on that one simulation
    * - R15
      - The project's own clock, flat timing, correlation and margin checks
        fail on the routed levels, but their misses stood only in the

@@ -515,7 +515,9 @@ Port registers (region ``k+1`` for port ``k``)
      - ``FREE_CELLS``
      - RO
      - 512
-     - Cells not allocated, bits 9:0.
+     - Cells not allocated, bits 9:0. A cell is free again once its last
+       word is read for the fabric, which can be before it leaves
+       ``OCCUPANCY``.
    * - 0x00C
      - ``INT_STATUS``
      - W1C

@@ -878,7 +878,9 @@ parity      Alternating priorities that would load one link memory, and drops
             part way on both cell parities (R6).
 resets      Each reset alone in mid-traffic, released on each phase, both at
             the minimum length (9 cycles for ``rst_n``, 8 for
-            ``ctrl_rst_n``), and one reset inside the other (R14).
+            ``ctrl_rst_n``), and one reset inside the other, with the edge
+            on which each output falls, a reset with every fabric slice
+            full, and a pause request waiting (R14).
 bridge      A reset of either domain in every cycle of an access to port 7,
             with the next access checked for its own data (R3 and R4).
 registers   The register map, byte lanes, holes and unmapped regions, a write

@@ -46,8 +46,16 @@ module sulmona_pfc_tb;
   bit finishing = 0;
   int verbose = 0;
   longint frames_total = 0;
-  int reset_output_cycles = 8;
   longint reset_reported = -1;
+  bit ready_at_fall = 1'b0;
+  logic [7:0] beats_held = '0;
+  logic [7:0] requests_held = '0;
+
+  // reset lengths and output edges
+  localparam int CORE_RESET_CYCLES = 9;
+  localparam int CONTROL_RESET_CYCLES = 8;
+  int fabric_reset_edge = 6;
+  int port_reset_edge = 8;
 
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -349,6 +357,7 @@ module sulmona_pfc_tb;
   int          n_dropped [PORTS][PRIOS];
   int          n_unsure [PORTS][PRIOS];
   int          n_delivered [PORTS][PRIOS];
+  int          n_released [PORTS][PRIOS];
   int          n_xoff [PORTS][PRIOS];
   bit          counters_loose [PORTS][PRIOS];
   longint      bytes_delivered [PORTS][PRIOS];
@@ -368,6 +377,17 @@ module sulmona_pfc_tb;
   int          stall_length [PORTS];
   int          stall_combo [PORTS];
   int          ready_percent [PORTS];
+  int          pass_beats [PORTS];
+
+  // beat held behind the pin beat
+  localparam int STAGE_SETTLE = 12;
+  localparam int STAGE_SETTLE_FRAME = 40;
+  int          tx_stall_run [PORTS];
+  bit          ahead_known [PORTS];
+  logic [31:0] ahead_serial [PORTS];
+  int          ahead_beat [PORTS];
+  longint      rx_last_close [PORTS];
+  longint      credit_changed [PORTS];
 
   // fabric credits
   int          credit_count [PORTS][PRIOS];
@@ -461,6 +481,7 @@ module sulmona_pfc_tb;
         n_dropped[k][q] = 0;
         n_unsure[k][q] = 0;
         n_delivered[k][q] = 0;
+        n_released[k][q] = 0;
         n_xoff[k][q] = 0;
         xoff_requests[k][q] = 0;
         m_toggle_at[k][q] = -1000;
@@ -484,6 +505,10 @@ module sulmona_pfc_tb;
       rx_open[k] = 1'b0;
       tx_open[k] = 1'b0;
       tx_last_valid[k] = 1'b0;
+      tx_stall_run[k] = 0;
+      ahead_known[k] = 1'b0;
+      rx_last_close[k] = cycle;
+      credit_changed[k] = cycle;
       last_pause_class[k] = 8'hFF;
       m_sync[k] = 1'b1;
       xoff_count_known[k] = 1'b1;
@@ -499,6 +524,7 @@ module sulmona_pfc_tb;
         fabric_zero[k] = 1'b0;
         stall_mode[k] = 0;
         ready_percent[k] = 100;
+        pass_beats[k] = 0;
         gen_idle_percent[k] = 0;
         gen_auto[k] = 1'b0;
         serial_count[k] = 0;
@@ -593,14 +619,24 @@ module sulmona_pfc_tb;
     return 3;
   endfunction
 
-  // Cells the block may already have released that the model still counts.
+  // Cells the block may already have released that the model still counts. The model releases a
+  // cell once its last beat shows on the pins, and the output stage may hold one beat behind that.
   function automatic int uncertain_low(int k, int q);
     int cells;
+    bit follows;
     cells = m_drop_pending[k][q];
+    follows = expected[k*PRIOS+q].size() > 0 && credit_count[k][q] >= cells_of(int'(expected[k*PRIOS+q][0].length));
+
+    // long stall
+    if (fab_tx_valid[k] && tx_stall_run[k] >= STAGE_SETTLE) begin
+      if (!ahead_known[k] && (follows || fab_tx_prio[k*3 +: 3] == 3'(q)))
+        cells += 1;
+      return cells;
+    end
+
     if ((tx_open[k] && tx_frame[k].prio == 3'(q)) || cycle - m_last_tx[k][q] <= 12)
       cells += 3;
-    else if (cycle - tx_last_any[k] <= 12 && expected[k*PRIOS+q].size() > 0
-             && credit_count[k][q] >= cells_of(int'(expected[k*PRIOS+q][0].length)))
+    else if ((cycle - tx_last_any[k] <= 12 || fab_tx_valid[k]) && follows)
       cells += 1;
     return cells;
   endfunction
@@ -823,6 +859,7 @@ module sulmona_pfc_tb;
         1: ready = rnd_range(1, 100) <= ready_percent[k];
         2: ready = stall_left[k] == 0;
         3: ready = 1'b0;
+        4: ready = pass_beats[k] > 0;
         default: ready = 1'b1;
       endcase
       if (stall_left[k] > 0)
@@ -1019,17 +1056,40 @@ module sulmona_pfc_tb;
     ax_rdata_held = s_axi_rdata;
   endtask
 
+  // Edge 1 is the first rising edge after rst_n falls, and the values seen on edge n + 1 are
+  // those driven after edge n. The synchronizers never resolve late in simulation, so each output
+  // must be low after its on-time edge. mac_rx_ready, high in normal operation, falls exactly on
+  // its edge, and a beat or pause request that waits for its ready stays until its own edge.
   task automatic watch_resets();
-    if (core_low && cycle - core_fall >= reset_output_cycles && core_fall != reset_reported) begin
-      if (mac_rx_ready != '0 || pause_req_valid != '0 || fab_tx_valid != '0)
+    longint after_edge;
+    after_edge = cycle - core_fall;
+    if (cycle == core_fall)
+      ready_at_fall = mac_rx_ready == '1;
+    if ((core_low || cycle == core_rise) && core_fall != reset_reported) begin
+      bit early;
+      bit late;
+      early = (after_edge == port_reset_edge - 1 && ready_at_fall && mac_rx_ready != '1)
+              || (after_edge > 0 && after_edge < fabric_reset_edge && (beats_held & ~fab_tx_valid) != '0)
+              || (after_edge > 0 && after_edge < port_reset_edge && (requests_held & ~pause_req_valid) != '0);
+      late = (after_edge >= port_reset_edge && (mac_rx_ready != '0 || pause_req_valid != '0))
+             || (after_edge >= fabric_reset_edge && fab_tx_valid != '0);
+      if (early || late)
         reset_reported = core_fall;
-      if (mac_rx_ready != '0)
-        fail($sformatf("mac_rx_ready %b high %0d cycles into the core reset", mac_rx_ready, cycle - core_fall));
-      if (pause_req_valid != '0)
-        fail($sformatf("pause_req_valid %b high %0d cycles into the core reset", pause_req_valid, cycle - core_fall));
-      if (fab_tx_valid != '0)
-        fail($sformatf("fab_tx_valid %b high %0d cycles into the core reset", fab_tx_valid, cycle - core_fall));
+      if (after_edge == port_reset_edge - 1 && ready_at_fall && mac_rx_ready != '1)
+        fail($sformatf("mac_rx_ready %b low after edge %0d of the core reset", mac_rx_ready, after_edge));
+      if (after_edge > 0 && after_edge < fabric_reset_edge && (beats_held & ~fab_tx_valid) != '0)
+        fail($sformatf("fab_tx_valid %b dropped a held beat after edge %0d of the core reset", fab_tx_valid, after_edge));
+      if (after_edge > 0 && after_edge < port_reset_edge && (requests_held & ~pause_req_valid) != '0)
+        fail($sformatf("pause_req_valid %b dropped a waiting request after edge %0d of the core reset", pause_req_valid, after_edge));
+      if (after_edge >= port_reset_edge && mac_rx_ready != '0)
+        fail($sformatf("mac_rx_ready %b high after edge %0d of the core reset", mac_rx_ready, after_edge));
+      if (after_edge >= port_reset_edge && pause_req_valid != '0)
+        fail($sformatf("pause_req_valid %b high after edge %0d of the core reset", pause_req_valid, after_edge));
+      if (after_edge >= fabric_reset_edge && fab_tx_valid != '0)
+        fail($sformatf("fab_tx_valid %b high after edge %0d of the core reset", fab_tx_valid, after_edge));
     end
+    beats_held = fab_tx_valid & ~fab_tx_ready;
+    requests_held = pause_req_valid & ~pause_req_ready;
     if (!core_low && cycle - core_rise == 17 && mac_rx_ready != '1)
       fail($sformatf("mac_rx_ready %b not high 16 cycles after the core reset", mac_rx_ready));
     if (!core_low && cycle - core_rise > 17 && mac_rx_ready != '1)
@@ -1102,6 +1162,7 @@ module sulmona_pfc_tb;
     if (rx_unsure[k])
       n_unsure[k][q]++;
     expected[k*PRIOS+q].push_back(entry);
+    rx_last_close[k] = cycle;
   endtask
 
   task automatic close_broken_frame(int k);
@@ -1124,17 +1185,24 @@ module sulmona_pfc_tb;
     bit valid;
     bit ready;
     logic [10:0] control;
+    bit shown;
     valid = fab_tx_valid[k];
     ready = fab_tx_ready[k];
     data = fab_tx_data[k*128 +: 128];
     bytes = fab_tx_bytes[k*5 +: 5];
     prio = fab_tx_prio[k*3 +: 3];
     control = {fab_tx_sop[k], fab_tx_eop[k], bytes, prio, 1'b0};
+    shown = valid && !(tx_last_valid[k] && !tx_last_ready[k]);
     if (tx_last_valid[k] && !tx_last_ready[k]) begin
       if (!valid)
         fail($sformatf("port %0d: fab_tx_valid fell while fab_tx_ready was low", k));
       else if (data != tx_last_data[k] || control != tx_last_ctl[k])
         fail($sformatf("port %0d: the fab_tx beat changed while fab_tx_ready was low", k));
+    end
+    if (ahead_known[k] && tx_last_valid[k] && tx_last_ready[k] && !valid) begin
+      fail($sformatf("port %0d: beat %0d of frame %08h, held in the output stage, did not follow", k, ahead_beat[k], ahead_serial[k]));
+      ahead_known[k] = 1'b0;
+      m_sync[k] = 1'b0;
     end
     tx_last_valid[k] = valid;
     tx_last_ready[k] = ready;
@@ -1142,9 +1210,22 @@ module sulmona_pfc_tb;
     tx_last_ctl[k] = control;
     if (tx_open[k] && ready && !valid)
       fail($sformatf("port %0d: a gap inside frame %08h with fab_tx_ready high", k, tx_frame[k].serial));
+
+    // output stage
+    if (shown)
+      beat_shown(k, data);
+    if (valid && !ready)
+      tx_stall_run[k]++;
+    else
+      tx_stall_run[k] = 0;
+    if (valid && !ready && tx_stall_run[k] >= STAGE_SETTLE && !ahead_known[k])
+      settle_stage(k, data);
+
     if (!(valid && ready))
       return;
     tx_last_any[k] = cycle;
+    if (stall_mode[k] == 4 && pass_beats[k] > 0)
+      pass_beats[k]--;
     m_last_tx[k][prio] = cycle;
     if (cycle >= window_start && cycle < window_end) begin
       tx_window_beats[k]++;
@@ -1193,8 +1274,6 @@ module sulmona_pfc_tb;
       if (((data ^ beat_word(tx_frame[k].serial, tx_beat[k])) & byte_mask(want_bytes)) != '0)
         fail($sformatf("port %0d: frame %08h beat %0d data %032h, expected %032h", k, tx_frame[k].serial, tx_beat[k],
                        data, beat_word(tx_frame[k].serial, tx_beat[k])));
-      if (tx_beat[k] % 8 == 7 || last)
-        release_cells(k, int'(tx_frame[k].prio), 1, 1'b1);
       tx_beat[k]++;
       if (last || fab_tx_eop[k]) begin
         due_t entry;
@@ -1219,6 +1298,115 @@ module sulmona_pfc_tb;
     bytes = frame.length >= 16 ? 16 : int'(frame.length);
     return ((data ^ beat_word(frame.serial, 0)) & byte_mask(bytes)) == '0;
   endfunction
+
+  // The frame that find_frame will take for a first beat, left in place
+  function automatic bit peek_frame(int k, int q, logic [127:0] data, output frame_t frame, output int position);
+    position = -1;
+    frame = '0;
+    foreach (expected[k*PRIOS+q][i])
+      if (first_beat_matches(expected[k*PRIOS+q][i], data)) begin
+        frame = expected[k*PRIOS+q][i];
+        position = i;
+        return 1'b1;
+      end
+    return 1'b0;
+  endfunction
+
+  // A cell leaves when its last beat enters the output stage. The stage shows a beat on the pins
+  // only after taking it, so the model releases the cell when the beat first shows.
+  task automatic beat_shown(int k, logic [127:0] data);
+    int q;
+    int beat;
+    int position;
+    logic [31:0] serial;
+    frame_t frame;
+    q = int'(fab_tx_prio[k*3 +: 3]);
+    beat = tx_open[k] ? tx_beat[k] : 0;
+    serial = data[31:0];
+    if (tx_open[k])
+      serial = tx_frame[k].serial;
+    else if (peek_frame(k, q, data, frame, position))
+      serial = frame.serial;
+    if (ahead_known[k]) begin
+      ahead_known[k] = 1'b0;
+      if (serial == ahead_serial[k] && beat == ahead_beat[k])
+        return;
+      fail($sformatf("port %0d: beat %0d of frame %08h shown, the output stage held beat %0d of frame %08h",
+                     k, beat, serial, ahead_beat[k], ahead_serial[k]));
+      m_sync[k] = 1'b0;
+    end
+    if (fab_tx_eop[k] || beat % 8 == 7)
+      release_cells(k, q, 1, 1'b1);
+    if (fab_tx_eop[k])
+      n_released[k][q]++;
+  endtask
+
+  // After a long stall the output stage also holds the beat behind the pin beat. Within a frame
+  // that is the frame's next beat. After a frame's last beat it is the first beat of the next
+  // frame, which the model names only when exactly one frame can follow.
+  task automatic settle_stage(int k, logic [127:0] data);
+    frame_t frame;
+    frame_t next;
+    int position;
+    int beat;
+    int q;
+    int next_prio;
+    int candidates;
+    q = int'(fab_tx_prio[k*3 +: 3]);
+    if (tx_open[k]) begin
+      frame = tx_frame[k];
+      beat = tx_beat[k];
+      position = -1;
+    end else begin
+      if (!peek_frame(k, q, data, frame, position))
+        return;
+      beat = 0;
+    end
+    if (beat + 1 < beats_of(int'(frame.length))) begin
+      stage_ahead(k, q, frame.serial, beat + 1, int'(frame.length));
+      return;
+    end
+
+    if (tx_stall_run[k] < STAGE_SETTLE_FRAME || cycle - rx_last_close[k] < STAGE_SETTLE_FRAME
+        || cycle - credit_changed[k] < STAGE_SETTLE_FRAME)
+      return;
+    candidates = 0;
+    next_prio = 0;
+    next = '0;
+    for (int i = 0; i < PRIOS; i++) begin
+      int skip;
+      int credits;
+      frame_t head;
+      skip = i == q ? position + 1 : 0;
+      credits = credit_count[k][i];
+      if (i == q && !tx_open[k])
+        credits -= cells_of(int'(frame.length));
+      if (expected[k*PRIOS+i].size() <= skip)
+        continue;
+      head = expected[k*PRIOS+i][skip];
+      if (credits < cells_of(int'(head.length)))
+        continue;
+      if (head.tag != MUST_PASS || cfg_quantum[i] < int'(head.length))
+        return;
+      candidates++;
+      next = head;
+      next_prio = i;
+    end
+    if (candidates == 1)
+      stage_ahead(k, next_prio, next.serial, 0, int'(next.length));
+  endtask
+
+  task automatic stage_ahead(int k, int q, logic [31:0] serial, int beat, int length);
+    ahead_known[k] = 1'b1;
+    ahead_serial[k] = serial;
+    ahead_beat[k] = beat;
+    if (verbose > 0 && (verbose - 1) == k)
+      $display("cycle %0d port %0d: the output stage holds beat %0d of frame %08h behind the pin beat", cycle, k, beat, serial);
+    if (beat % 8 == 7 || beat == beats_of(length) - 1)
+      release_cells(k, q, 1, 1'b1);
+    if (beat == beats_of(length) - 1)
+      n_released[k][q]++;
+  endtask
 
   // The next frame of a priority is the oldest one that must pass, or one that may have passed before it.
   function automatic bit find_frame(int k, int q, logic [127:0] data);
@@ -1258,6 +1446,8 @@ module sulmona_pfc_tb;
       $display("cycle %0d port %0d: %0d credits returned on priority %0d (count %0d, %s)", cycle, k, cells, q, credit_count[k][q],
                credit_enabled[k][q] ? "taken" : "ignored");
     if (credit_enabled[k][q]) begin
+      if (cells > 0)
+        credit_changed[k] = cycle;
       credit_count[k][q] += cells;
       if (credit_count[k][q] > 1023)
         credit_count[k][q] = 1023;
@@ -1652,6 +1842,7 @@ module sulmona_pfc_tb;
     repeat (2) @(negedge clk);
     credit_count[k][q] = cells & 10'h3FF;
     credit_enabled[k][q] = 1'b1;
+    credit_changed[k] = cycle;
     if (verbose > 0 && (verbose - 1) == k)
       $display("cycle %0d port %0d: CREDIT[%0d] loaded with %0d", cycle, k, q, cells);
     write_reg(credit_addr(k, q), 32'(cells));
@@ -1779,7 +1970,7 @@ module sulmona_pfc_tb;
 
   task automatic check_counters(int k);
     for (int q = 0; q < PRIOS; q++) begin
-      expect_reg(prio_addr(k, q, TX_FRAMES), 32'(n_delivered[k][q]));
+      expect_reg(prio_addr(k, q, TX_FRAMES), 32'(n_released[k][q]));
       expect_reg(prio_addr(k, q, RX_FRAMES), 32'(n_delivered[k][q]));
       if (!counters_loose[k][q])
         expect_reg(prio_addr(k, q, DROP_FRAMES), 32'(n_sent[k][q] - n_delivered[k][q]));
@@ -1879,7 +2070,7 @@ module sulmona_pfc_tb;
     core_epoch++;
     ctrl_epoch++;
     axi_idle();
-    repeat (8) @(negedge clk);
+    repeat (CORE_RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
     ctrl_rst_n = 1'b1;
     judging = 1'b1;
@@ -1910,8 +2101,8 @@ module sulmona_pfc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("max_cycles=%d", max_cycles));
     void'($value$plusargs("verbose=%d", verbose));
-    reset_output_cycles = 8;
-    void'($value$plusargs("reset_output_cycles=%d", reset_output_cycles));
+    void'($value$plusargs("fabric_reset_edge=%d", fabric_reset_edge));
+    void'($value$plusargs("port_reset_edge=%d", port_reset_edge));
     rng = rng ^ 64'(mix32(32'(test_name.len())));
     for (int i = 0; i < test_name.len(); i++)
       rng = rng ^ (64'(test_name[i]) << (8 * (i % 8)));

@@ -212,7 +212,7 @@
   // Admission at each of its limits. Every port runs every phase on priorities of its own.
   task automatic check_counts_of(int k, int q);
     expect_reg(prio_addr(k, q, RX_FRAMES), 32'(n_delivered[k][q]));
-    expect_reg(prio_addr(k, q, TX_FRAMES), 32'(n_delivered[k][q]));
+    expect_reg(prio_addr(k, q, TX_FRAMES), 32'(n_released[k][q]));
     expect_reg(prio_addr(k, q, DROP_FRAMES), 32'(n_sent[k][q] - n_delivered[k][q]));
   endtask
 
@@ -458,7 +458,7 @@
       end
       wait_running();
       check_all_credits();
-      pulse_reset(1'b1, 1'b0, 8);
+      pulse_reset(1'b1, 1'b0, CORE_RESET_CYCLES);
       wait_cycles(20);
     end
   endtask
@@ -734,7 +734,7 @@
       if (irq_sample !== 1'b0)
         fail("irq high with nothing flagged");
       check_all_credits();
-      pulse_reset(1'b1, 1'b0, 8);
+      pulse_reset(1'b1, 1'b0, CORE_RESET_CYCLES);
       wait_cycles(20);
     end
   endtask
@@ -941,7 +941,7 @@
       wait_running();
       for (int k = 0; k < PORTS; k++)
         drain(k);
-      pulse_reset(1'b1, 1'b0, 8);
+      pulse_reset(1'b1, 1'b0, CORE_RESET_CYCLES);
       wait_cycles(20);
     end
   endtask
@@ -983,7 +983,7 @@
           end
       end
       drain_all(phase >= 5);
-      pulse_reset(1'b1, 1'b0, 8);
+      pulse_reset(1'b1, 1'b0, CORE_RESET_CYCLES);
       wait_cycles(20);
     end
   endtask
@@ -1029,8 +1029,130 @@
     wait_sent(k);
   endtask
 
+  // Lets the given number of beats leave, then holds fab_tx_ready low again.
+  task automatic pass_beats_then_hold(int k, int beats);
+    int waited;
+    pass_beats[k] = beats;
+    stall_mode[k] = 4;
+    waited = 0;
+    while (pass_beats[k] > 0 && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (pass_beats[k] > 0)
+      fail($sformatf("port %0d: %0d beats never left", k, pass_beats[k]));
+    stall_mode[k] = 3;
+  endtask
+
+  // Waits until fab_tx_ready has been low for 50 cycles with the stage full and the bench knows
+  // which beat sits behind the pin beat.
+  task automatic wait_stage_full(int k);
+    int waited;
+    waited = 0;
+    while (!(ahead_known[k] && tx_stall_run[k] >= 50) && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!ahead_known[k])
+      fail($sformatf("port %0d: the bench cannot name the beat behind the pin beat", k));
+  endtask
+
+  // A cell returns to the free list once its data has been read, which can be before it leaves, so
+  // during a stall FREE_CELLS is only bounded by the occupancy.
+  task automatic stage_counts(int k, int q, int occupancy, int sent, int admitted, int dropped, bit held);
+    logic [31:0] data;
+    if (held && (!fab_tx_valid[k] || fab_tx_ready[k]))
+      fail($sformatf("port %0d: no beat held on fab_tx", k));
+    if (!m_sync[k] || n_released[k][q] != sent || n_sent[k][q] - n_dropped[k][q] != admitted || n_dropped[k][q] != dropped)
+      fail($sformatf("bench model of port %0d priority %0d: %0d sent, %0d admitted, %0d dropped, the test expects %0d, %0d and %0d",
+                     k, q, n_released[k][q], n_sent[k][q] - n_dropped[k][q], n_dropped[k][q], sent, admitted, dropped));
+    check_occupancy(k, q, occupancy, 0);
+    read_reg(port_addr(k, FREE_CELLS), data);
+    if (held ? data < 32'(CELLS - occupancy) : data != 32'(CELLS - occupancy))
+      fail($sformatf("port %0d: FREE_CELLS reads %0d with %0d cells held", k, data, occupancy));
+    expect_reg(prio_addr(k, q, TX_FRAMES), 32'(sent));
+    expect_reg(prio_addr(k, q, RX_FRAMES), 32'(admitted));
+    expect_reg(prio_addr(k, q, DROP_FRAMES), 32'(dropped));
+    if (held && (!fab_tx_valid[k] || fab_tx_ready[k]))
+      fail($sformatf("port %0d: the stall ended during the reads", k));
+  endtask
+
+  // While fab_tx_ready is low the output stage holds two beats, and a cell whose last beat is among
+  // them has left the buffer. Only the guaranteed minimum of 3 cells admits here, so every frame
+  // that arrives during a stall shows whether admission sees the cells that have left.
+  task automatic fabric_stall_occupancy(int k);
+    int q;
+    q = (k + 3) % PRIOS;
+    set_port(k, SHARED_SIZE, 0);
+    set_prio(k, q, GMIN, 3);
+    stall_mode[k] = 3;
+    load_credit(k, q, 1023);
+
+    // stage full of one-beat frames
+    send(k, q, 9);
+    send(k, q, 16);
+    wait_sent(k);
+    wait_stage_full(k);
+    stage_counts(k, q, 0, 2, 2, 0, 1'b1);
+
+    // three more take the guaranteed minimum, and a fourth is dropped
+    for (int i = 0; i < 4; i++)
+      send(k, q, 1 + 5 * i);
+    wait_sent(k);
+    wait_cycles(40);
+    stage_counts(k, q, 3, 2, 5, 1, 1'b1);
+    stall_mode[k] = 0;
+    drain(k);
+    stage_counts(k, q, 0, 5, 5, 1, 1'b0);
+
+    // three cells, held at beats 0, 6 and 17
+    stall_mode[k] = 3;
+    send(k, q, 300);
+    wait_sent(k);
+    wait_stage_full(k);
+    stage_counts(k, q, 3, 5, 6, 1, 1'b1);
+    pass_beats_then_hold(k, 6);
+    wait_stage_full(k);
+    stage_counts(k, q, 2, 5, 6, 1, 1'b1);
+    send(k, q, 64);
+    send(k, q, 64);
+    wait_sent(k);
+    wait_cycles(40);
+    stage_counts(k, q, 3, 5, 7, 2, 1'b1);
+    pass_beats_then_hold(k, 11);
+    wait_stage_full(k);
+    stage_counts(k, q, 1, 6, 7, 2, 1'b1);
+    send(k, q, 1);
+    send(k, q, 128);
+    send(k, q, 100);
+    wait_sent(k);
+    wait_cycles(40);
+    stage_counts(k, q, 3, 6, 9, 3, 1'b1);
+    stall_mode[k] = 0;
+    drain(k);
+    stage_counts(k, q, 0, 9, 9, 3, 1'b0);
+    if (n_unsure[k][q] != 0)
+      fail($sformatf("port %0d priority %0d: %0d admission decisions were left open", k, q, n_unsure[k][q]));
+
+    set_prio(k, q, GMIN, 16);
+    set_port(k, SHARED_SIZE, 384);
+  endtask
+
   // R5: fab_tx_ready low for 1 to 10 cycles at every beat of a frame
   task automatic test_stalls();
+    for (int k = 0; k < PORTS; k++) begin
+      running++;
+      fork
+        automatic int port = k;
+        begin
+          fabric_stall_occupancy(port);
+          running--;
+        end
+      join_none
+    end
+    wait_running();
+    check_all_credits();
+
     credits_everywhere('{0, 2, 5, 7});
     for (int k = 0; k < PORTS; k++) begin
       running++;
@@ -1101,7 +1223,7 @@
       load_credit(k, (k + 1) % PRIOS, 1023);
     end
     drain_all(1'b1);
-    pulse_reset(1'b1, 1'b0, 8);
+    pulse_reset(1'b1, 1'b0, CORE_RESET_CYCLES);
     wait_cycles(20);
 
     // a low threshold drops frames part way while the fabric stalls, on both cell parities
@@ -1194,12 +1316,23 @@
     bit done;
     reload_credits();
     set_prio(2, 6, GMIN, 20);
+
+    // port 5 keeps an XOFF request of priority 1 waiting into the first reset
+    set_port(5, LOSSLESS, 8'h02);
+    set_prio(5, 1, GMIN, 0);
+    set_prio(5, 1, SHIFT, 7);
+    pause_hold[5] = 1'b1;
+    for (int i = 0; i < 4; i++)
+      send(5, 1, 512);
     background_traffic();
     wait_cycles(800);
+    if (!pause_req_valid[5])
+      fail("port 5: no pause request waiting before the reset");
 
     // core reset alone, released on each phase, with an access in the first ctrl cycle after it
     for (int phase = 0; phase < 2; phase++) begin
-      pulse_reset(1'b1, 1'b0, 8 + phase * 3, phase);
+      pulse_reset(1'b1, 1'b0, CORE_RESET_CYCLES + phase * 3, phase);
+      pause_hold[5] = 1'b0;
       expect_reg(prio_addr(2, 6, GMIN), 16);
       expect_reg(ID, 32'h5046_0100);
       wait_cycles(300);
@@ -1214,13 +1347,31 @@
       set_prio(2, 6, GMIN, 20);
     end
 
+    // core reset while every fabric output stage holds two beats, which it discards
+    for (int k = 0; k < PORTS; k++)
+      stall_mode[k] = 3;
+    wait_cycles(60);
+    if (fab_tx_valid != '1)
+      fail($sformatf("fab_tx_valid %b: not every port holds a beat before the reset", fab_tx_valid));
+    pulse_reset(1'b1, 1'b0, CORE_RESET_CYCLES);
+    for (int k = 0; k < PORTS; k++)
+      stall_mode[k] = 0;
+    wait_cycles(300);
+    for (int k = 0; k < PORTS; k++)
+      for (int q = 0; q < PRIOS; q++)
+        if (n_delivered[k][q] != 0)
+          fail($sformatf("port %0d priority %0d sent a frame before its credits were loaded again", k, q));
+    reload_credits();
+    wait_cycles(600);
+    set_prio(2, 6, GMIN, 20);
+
     // control reset alone while a read is on its way to port 7
     for (int phase = 0; phase < 2; phase++) begin
       fork
         axi_access(AXI_READ, prio_addr(7, 2, GMIN), '0, '0, data, response, done);
         begin
           wait_cycles(6 + 3 * phase);
-          pulse_reset(1'b0, 1'b1, 8, phase);
+          pulse_reset(1'b0, 1'b1, CONTROL_RESET_CYCLES, phase);
         end
       join
       expect_reg(prio_addr(2, 6, GMIN), 20);
@@ -1228,8 +1379,11 @@
       wait_cycles(400);
     end
 
-    // both together at the minimum length, then again during a write whose response waits
-    pulse_reset(1'b1, 1'b1, 8);
+    // both together, each at its minimum length, then both for the core's during a write whose response waits
+    fork
+      pulse_reset(1'b1, 1'b0, CORE_RESET_CYCLES);
+      pulse_reset(1'b0, 1'b1, CONTROL_RESET_CYCLES);
+    join
     expect_reg(ID, 32'h5046_0100);
     expect_reg(prio_addr(2, 6, GMIN), 16);
     reload_credits();
@@ -1238,7 +1392,7 @@
     axi_access(AXI_HOLD, prio_addr(4, 1, HEADROOM), 32'd5, 4'hF, data, response, done);
     if (!s_axi_bvalid)
       fail("no BVALID to hold across the reset");
-    pulse_reset(1'b1, 1'b1, 8);
+    pulse_reset(1'b1, 1'b1, CORE_RESET_CYCLES);
     repeat (6) begin
       ctrl_cycle(ctrl_epoch);
       if (s_axi_bvalid || s_axi_rvalid)
@@ -1257,7 +1411,7 @@
       pulse_reset(1'b0, 1'b1, 20);
       begin
         wait_cycles(5);
-        pulse_reset(1'b1, 1'b0, 9);
+        pulse_reset(1'b1, 1'b0, CORE_RESET_CYCLES);
       end
     join
     expect_reg(prio_addr(2, 6, GMIN), 16);
@@ -1267,7 +1421,7 @@
       pulse_reset(1'b1, 1'b0, 20);
       begin
         wait_cycles(4);
-        pulse_reset(1'b0, 1'b1, 8);
+        pulse_reset(1'b0, 1'b1, CONTROL_RESET_CYCLES);
       end
     join
     expect_reg(ID, 32'h5046_0100);
@@ -1307,7 +1461,7 @@
             end
             begin
               wait_cycles(offset);
-              pulse_reset(core[0], !core[0], 8, offset % 2);
+              pulse_reset(core[0], !core[0], core ? CORE_RESET_CYCLES : CONTROL_RESET_CYCLES, offset % 2);
             end
           join
           if (done) begin
@@ -1436,7 +1590,7 @@
       end
 
     // back to the reset values
-    pulse_reset(1'b1, 1'b0, 8);
+    pulse_reset(1'b1, 1'b0, CORE_RESET_CYCLES);
     wait_cycles(20);
   endtask
 
@@ -1465,7 +1619,7 @@
         expect_reg(prio_addr(k, q, OCCUPANCY), 2);
         expect_reg(prio_addr(k, q, THRESHOLD), 192);
       end
-    pulse_reset(1'b1, 1'b0, 8);
+    pulse_reset(1'b1, 1'b0, CORE_RESET_CYCLES);
     wait_cycles(20);
 
     // QUANTUM bit 15 through each byte lane, read back at once
@@ -1611,7 +1765,7 @@
     expect_reg(prio_addr(2, 4, RX_FRAMES), 1003);
     expect_reg(prio_addr(2, 4, TX_FRAMES), 2);
     write_reg(prio_addr(2, 4, RX_FRAMES), 32'(n_delivered[2][4]));
-    write_reg(prio_addr(2, 4, TX_FRAMES), 32'(n_delivered[2][4]));
+    write_reg(prio_addr(2, 4, TX_FRAMES), 32'(n_released[2][4]));
 
     // every length near the beat and cell edges, on every port and priority
     for (int k = 0; k < PORTS; k++)
