@@ -3,6 +3,9 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/sulmona_pfc/partition_views.tcl
 
+# the clock cells' threshold voltage, from the technology set-up
+set clock_tag [lindex [split [lindex $clock_cells 0] _] end]
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $::env(STAGE_REPORTS)
 set summary [open $reports/cts_summary.txt w]
@@ -131,11 +134,11 @@ foreach y [list $leaf_row $tap_row $first_row $band_row] {
 }
 puts $summary [format "trunk rows           leaves %.2f, taps %.2f, first level %.2f, centre and second level %.2f um" \
   $leaf_row $tap_row $first_row $band_row]
-set root_net [trunk_buffer clock_root BUFx16f_ASAP7_75t_L $clock_net $port_x [expr {$strip_y1 - 2 * $row_height}]]
+set root_net [trunk_buffer clock_root BUFx16f_ASAP7_75t_$clock_tag $clock_net $port_x [expr {$strip_y1 - 2 * $row_height}]]
 set trunk_nets [list $root_net]
-set level_nets [list [trunk_buffer clock_centre BUFx24_ASAP7_75t_L $root_net $centre $band_row]]
+set level_nets [list [trunk_buffer clock_centre BUFx24_ASAP7_75t_$clock_tag $root_net $centre $band_row]]
 lappend trunk_nets {*}$level_nets
-set branch_masters {BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set branch_masters [list BUFx16f_ASAP7_75t_$clock_tag BUFx24_ASAP7_75t_$clock_tag]
 for {set level [expr {[llength $levels] - 2}]} {$level >= 1} {incr level -1} {
   set nets {}
   set i 0
@@ -152,8 +155,8 @@ set tap_nets {}
 set k 0
 foreach x [lindex $levels 0] {
   set parent [lindex $level_nets [expr {$k / 2}]]
-  lappend leaf_nets [trunk_buffer clock_leaf_$k BUFx24_ASAP7_75t_L $parent $x $leaf_row]
-  lappend tap_nets [trunk_buffer clock_tap_$k BUFx16f_ASAP7_75t_L $parent $x $tap_row]
+  lappend leaf_nets [trunk_buffer clock_leaf_$k BUFx24_ASAP7_75t_$clock_tag $parent $x $leaf_row]
+  lappend tap_nets [trunk_buffer clock_tap_$k BUFx16f_ASAP7_75t_$clock_tag $parent $x $tap_row]
   incr k
 }
 
@@ -177,7 +180,7 @@ proc repeat_run {net sink driver_x sink_x y} {
     set name clock_repeater_$::repeaters
     incr ::repeaters
     insert_buffer -net [get_nets [$current getName]] -load_pins [get_pins [$sink getName]/A] \
-      -buffer_cell BUFx16f_ASAP7_75t_L -location [list $x $y] -buffer_name $name -net_name ${name}_net
+      -buffer_cell BUFx16f_ASAP7_75t_$::clock_tag -location [list $x $y] -buffer_name $name -net_name ${name}_net
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
       if {[string match ${name}* [$inst getName]]} {
@@ -272,17 +275,78 @@ foreach net $trunk_nets {
 }
 puts "Clock: trunk of [llength $trunk_cells] buffers, [llength $trunk_nets] nets on the clock_trunk rule"
 
+set trunk_net_names [lmap net [concat $trunk_nets $leaf_nets] {$net getName}]
+
 # leaf trees
 # The trunk masters stay out of the tree's buffer list, or the tree builder
 # takes the tap nets as built already (CTS-0105).
 set tree_buffers [lsearch -all -inline -regexp $clock_cells {^BUFx([4-9]|1[0-2])f?_}]
-# The builder's own wire repair cuts the leaf trees' long runs: at
-# extraction one leaf net of run sulmona_pfc-09 reached its 12 registers with
-# a 205 ps slew against the clock limit of 60 ps.
 clock_tree_synthesis -clk_nets [lmap net [concat $tap_nets [list $gated_net]] {$net getName}] \
-  -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable \
-  -apply_ndr none -repair_clock_nets
+  -buf_list $tree_buffers -root_buf BUFx12f_ASAP7_75t_$clock_tag -sink_clustering_enable \
+  -apply_ndr none
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# long leaf nets
+# Unrepaired, one leaf net of run sulmona_pfc-09 reached its 12 registers
+# with a 205 ps slew against the clock limit of 60 ps, and the tree builder's
+# own repair still left a 180 um leaf net to two registers at the next
+# partition's edge, 141 ps at TT (sign-off run sulmona_pfc-10). So sinks more
+# than 80 um from their driver get a buffer of their own beside them. The
+# builder's repair and repair_clock_nets stop on the trunk's held nets
+# (RSZ-3006), so they cannot be run here.
+set leaf_repeaters 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [lsearch -exact $trunk_net_names [$net getName]] >= 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > 80 * $dbu} {
+      lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set name clock_leaf_repeater_$leaf_repeaters
+  incr leaf_repeaters
+  # The timer names pins without the database's escapes.
+  set far_names [lmap name $far {string map {\\ {}} $name}]
+  set far_pins {}
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    if {[lsearch -exact $far_names [get_full_name $pin]] >= 0} {
+      lappend far_pins $pin
+    }
+  }
+  if {[llength $far_pins] != [llength $far]} {
+    puts "Error: [llength $far_pins] of the [llength $far] far sinks of [$net getName] found by the timer: $far"
+    exit 1
+  }
+  insert_buffer -net [get_nets [$net getName]] -load_pins $far_pins \
+    -buffer_cell BUFx8_ASAP7_75t_$clock_tag \
+    -location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  foreach inst [$block getInsts] {
+    if {[string match ${name}* [$inst getName]]} {
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+    }
+  }
+}
+puts $summary "leaf repeaters       $leaf_repeaters"
 estimate_parasitics -placement
 
 # register arrivals by clock, ps, without the partitions, by pin name
@@ -407,6 +471,13 @@ global_connect
 detailed_placement
 foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
+}
+
+# The trunk keeps the repeaters placed above. In run sulmona_pfc-10 the tree
+# builder's wire repair and the later repairs' long-wire buffering put three
+# more buffers on its runs, so the partitions' pins saw nine stages, not six.
+foreach name $trunk_net_names {
+  [$block findNet $name] setDoNotTouch 1
 }
 estimate_parasitics -placement
 set balanced [branch_arrivals]
