@@ -43,3 +43,4 @@ checks-06,533a50e,both,own checks on the routed levels,,,,,,,"scan flush, four-s
 p384-synth,2581433 (RTL 0eb6bd7; CELLS = 384 in a copy),pfc_port,synthesis (1_synth),,,,,,6645.3,"CELLS = 384: 54662 standard cells (43173 without buffers, inverters and ties) against 54386 (43095) at 512; 7127 flops at both depths; cell area 6645.3 against 6610.8 um2; an unchanged copy synthesized alongside gave the 512 count again"
 pfc_port-22-eco,533a50e,pfc_port,ECO repair on the extraction; detailed route stopped,-59.4,-4840.5,6.0,,2833,,"repair against the extraction from -121.1 ps (estimate for the new nets missing, EST-0027); full re-route at 2,833 markers after 8 iterations and 70 minutes at 10 threads, stopped; no database"
 bench-03,9110c15 (RTL f053ae1),sulmona_pfc,testbench with mutants and coverage,,,,,,,"fabric slice: all 11 runs pass, 108.84 and 108.82 Gb/s, pause latency 6 cycles; mutants 28/30 and 18/20; coverage complete; new case fabric_stall_occupancy fails on the RTL before the slice"
+pfc_port-23,2581433 (RTL 0eb6bd7),pfc_port,detailed route + final extraction,-169.5,-11280.4,-9.5,0,5,,"SLVT clock cells and region feeds counted once: tree insertion 281.7 ps mean, 49.9 ps spread (410.3, 104.1); global route -49.7 ps; five markers at g_bank[2].u_low read-data pins; worst path 67 ps of skew plus unresized placement buffers; view insertion 260.9 ps"
