@@ -438,11 +438,13 @@ run is named.
        M6.W.3 at twice, nine stages of 55 ps at 120 um). In sulmona_pfc-10
        the rule held and the clock reached ``u_port7`` at 429 ps at SS.
    * - 8_cts
-     - Trunk in SLVT, trunk and leaf nets held against later repairs, leaf
-       nets cut at 80 um.
+     - Trunk in SLVT, trunk and leaf nets held against later repairs once
+       the trunk is balanced, the tree builder's own repair off, and sinks
+       more than 80 um from their leaf driver given a buffer beside them.
      - Run sulmona_pfc-10, where repairs put three more buffers on the
        trunk, and its sign-off (a 141 ps clock slew at TT on a leaf net).
-       Not yet in a run.
+       At the tree stage of run sulmona_pfc-11 the partitions' clock pins
+       lay within 22.5 ps of each other at slow.
    * - 8_cts
      - Branches balanced to the partitions' mean register insertion, read
        from the file beside each view.
