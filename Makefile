@@ -44,7 +44,7 @@ endif
 pfc_port-synth: $(PORT)/1_synth.odb
 pfc_port-place: $(PORT)/7_dpl.odb
 pfc_port-report: $(PORT)/reports/place_summary.txt
-pfc_port-final: $(PORT)/final.odb
+pfc_port-final: $(PORT)/final.odb $(PORT)/reports/final_slow.txt $(PORT)/reports/final_fast.txt
 pfc_port-gds: $(PORT)/final.gds
 pfc_port-views: $(PORT)/views/pfc_port.lef $(foreach corner,slow typical fast,$(PORT)/views/pfc_port.$(corner).lib)
 pfc_port-congestion: $(PORT)/pfc_port_congestion.png
@@ -135,7 +135,15 @@ $(PORT)/final.odb $(PORT)/final.def $(PORT)/final.v $(PORT)/final.spef $(PORT)/v
 	  timeout 1h openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/pfc_port/11_final.tcl \
 	  > $(PORT)/logs/11_final.log 2>&1 || { tail -20 $(PORT)/logs/11_final.log; exit 1; }
 	python3 flow/pfc_port/supply_pins.py --lef $(PORT)/views/pfc_port.lef
-	@cat $(PORT)/logs/11_final.time $(PORT)/reports/final_summary.txt
+	@cat $(PORT)/logs/11_final.time
+
+# final timing figures, one corner a session
+$(PORT)/reports/final_%.txt: $(PORT)/final.odb $(PORT)/final.spef flow/common/final_report.tcl flow/common/stage.tcl
+	$(PORT_STAGE_ENV) STAGE_CORNERS=$* STAGE_CLOCK_TREE=1 \
+	  STAGE_IN=$(CURDIR)/$(PORT)/final.odb STAGE_SPEF=$(CURDIR)/$(PORT)/final.spef \
+	  timeout 1h openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/common/final_report.tcl \
+	  > $(PORT)/logs/final_report_$*.log 2>&1 || { tail -20 $(PORT)/logs/final_report_$*.log; exit 1; }
+	@cat $@
 
 # GDS, streamed from the final DEF with the platform's layer map and the
 # kit's cell layouts, cells kept as instances

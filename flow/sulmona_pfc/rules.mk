@@ -47,7 +47,7 @@ TOP_PORT_GDS ?= build/pfc_port/final.gds
 sulmona_pfc-synth: $(TOP)/1_synth.odb
 sulmona_pfc-place: $(TOP)/7_dpl.odb
 sulmona_pfc-report: $(TOP)/reports/place_summary.txt
-sulmona_pfc-final: $(TOP)/final.odb
+sulmona_pfc-final: $(TOP)/final.odb $(TOP)/reports/final_slow.txt $(TOP)/reports/final_fast.txt
 sulmona_pfc-gds: $(TOP)/final.gds
 sulmona_pfc-picture: $(TOP)/sulmona_pfc_routed.png
 $(foreach stage,$(TOP_STAGES),$(eval sulmona_pfc-$(stage): $(TOP)/$(stage).odb))
@@ -183,6 +183,15 @@ $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/sta
 	  timeout 1h openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/sulmona_pfc/11_final.tcl \
 	  > $(TOP)/logs/11_final.log 2>&1 || { tail -20 $(TOP)/logs/11_final.log; exit 1; }
 	@cat $(TOP)/logs/11_final.time $(TOP)/reports/final_summary.txt
+
+# final timing figures, one corner a session
+$(TOP)/reports/final_%.txt: $(TOP)/final.odb $(TOP)/final.spef flow/common/final_report.tcl flow/common/stage.tcl \
+    $(TOP)/vars_%.tcl
+	$(TOP_STAGE_ENV) ORFS_VARS=$(CURDIR)/$(TOP)/vars_$*.tcl STAGE_CORNERS=$* STAGE_CLOCK_TREE=1 \
+	  STAGE_IN=$(CURDIR)/$(TOP)/final.odb STAGE_SPEF=$(CURDIR)/$(TOP)/final.spef \
+	  timeout 1h openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/common/final_report.tcl \
+	  > $(TOP)/logs/final_report_$*.log 2>&1 || { tail -20 $(TOP)/logs/final_report_$*.log; exit 1; }
+	@cat $@
 
 # GDS
 # The top is streamed with the partition left as an empty cell, and the
