@@ -38,15 +38,39 @@ for tool in signoff verilator yosys openroad iverilog python3; do
   command -v "$tool" > /dev/null || { echo "FAIL  missing tool $tool"; echo "0 passed, 1 failed"; exit 1; }
 done
 
+# A step run in the background writes its verdict to a file of its own,
+# which collect counts once the step has ended.
+background() {
+  local name=$1
+  shift
+  "$@" > "$out/$name.step" 2>&1 &
+  pids[$name]=$!
+}
+
+collect() {
+  local name=$1
+  wait "${pids[$name]}"
+  cat "$out/$name.step"
+  if grep -q "^PASS  $name" "$out/$name.step"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+declare -A pids
+
 # background: the partition flow through legalization (the floorplan check reads it) and the top's synthesis,
-# on partition views from the partition's RTL and pin plan
-make --no-print-directory NUM_CORES=6 TOP_PORT_VIEWS=provisional pfc_port-7_dpl sulmona_pfc-synth > "$out/flow.log" 2>&1 &
+# on partition views from the partition's RTL and pin plan, and the partition's bench beside the top's.
+# Threads: 5 for the flow, 7 for the top's bench, mutants and coverage, 3 for the partition's bench.
+make --no-print-directory NUM_CORES=5 TOP_PORT_VIEWS=provisional pfc_port-7_dpl sulmona_pfc-synth > "$out/flow.log" 2>&1 &
 flow_pid=$!
 
 step lock signoff lock
 step model python3 -m pytest -q model/tests
-signoff_step bench_top run signoff/sulmona_pfc.toml -D port_views=build/sulmona_pfc/abstract --only lock,design,bench,mutants,coverage -j 8 --out "$out/sulmona_pfc"
-signoff_step bench_port run signoff/pfc_port.toml --only lock,design,bench -j 8 --out "$out/pfc_port"
+background bench_port signoff_step bench_port run signoff/pfc_port.toml --only lock,design,bench -j 3 --out "$out/pfc_port"
+signoff_step bench_top run signoff/sulmona_pfc.toml -D port_views=build/sulmona_pfc/abstract --only lock,design,bench,mutants,coverage -j 7 --out "$out/sulmona_pfc"
+collect bench_port
 
 step flow wait "$flow_pid"
 signoff_step early_port run signoff/pfc_port.toml --early build/pfc_port/5_gpl.odb --out "$out/pfc_port.early"
