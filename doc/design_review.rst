@@ -79,8 +79,12 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - Testbench run ``stalls``: ready low for 1 to 10 cycles at every beat
        offset. Fabric output budgets at the top's sign-off, flat timing
        from the egress register to the slice.
-     - closed in the RTL: every bench run passes with the slice; the top's
-       sign-off and the flat timing check are not yet rerun on it
+     - open: in the RTL every bench run passes with the slice (bench-03,
+       commit ``f053ae1``). The fabric output budgets and the flat timing
+       check have not been measured since run sulmona_pfc-10 (-146 ps) and
+       checks-06 (-175 ps), both without the slice. Run sulmona_pfc-11 carried
+       the slices but stopped at global route. The top with the slice is being
+       built as run sulmona_pfc-12.
    * - R6
      - Allocation follows cell parity, so a traffic pattern can put every
        link access on one 256x32 macro at a full access per cycle.
@@ -89,9 +93,10 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        and now keeps the free cells of both parities level (C16).
      - Testbench run ``scheduler`` with that pattern at line rate, and the
        link manager model.
-     - passes: ``parity`` run, also on the balanced allocation; link
-       manager model passes on the alternating allocation, not yet on the
-       balanced one
+     - closed: the ``parity`` run passes on the balanced allocation
+       (checks-03, and bench-03 with the slice), and the link manager model of
+       the paired free lists and the balanced allocation passes every check at
+       823,517 states (commit ``7acebab``).
    * - R7
      - In ``shift`` the control flops are clocked through the ICG's test
        enable, which OpenSTA does not propagate, so they are left unclocked.
@@ -100,7 +105,12 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        gate's output.
      - Early sign-off in ``shift`` (no unclocked register), full sign-off
        hold in ``shift``.
-     - early sign-off of ``pfc_port`` passes in both modes; top and full sign-off open
+     - open: no register is left unclocked in ``shift``, since sign-off's
+       constrained check (``check_setup`` in every mode) passes on both levels
+       in runs pfc_port-22 and sulmona_pfc-10. Hold in ``shift`` is not met.
+       The flat check reads -463.3 ps at SS on the bridge's ``req_wdata`` to
+       ``bus_wdata`` paths (checks-06), which sign-off does not list, and the
+       difference has not been traced.
    * - R8
      - With macros left out of the utilization, the core is too small for the
        three bands between and around the macro tiers.
@@ -114,7 +124,9 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - Channels of about 15 um, now 18 um with the south tier on the
        core's edge.
      - Partition global route with no overflow.
-     - open: the channels route; the global-route stage ends at 80 overflows, at the south pins (pfc_port-15)
+     - closed: the partition's global route has had no overflow since run
+       pfc_port-16, where the south pins routed clean (C10), and has none in
+       pfc_port-23.
    * - R10
      - The farthest register ends about 14 ps past the 595 ps insertion cap
        on the wider die.
@@ -122,7 +134,7 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - Branch points at 440, 220 and 110 um, partition root in the middle
        band, LVT or SLVT clock buffers on wide wires.
      - Insertion and skew script at SS on the extracted layout.
-     - open: 617 ps mean at the top's clock tree with placement parasitics (sulmona_pfc-05); see C6
+     - superseded by C6
    * - R11
      - Hold repair on about 2,300 macro inputs at five buffers each costs
        about 11,000 cells.
@@ -130,7 +142,7 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - The macro clock pins hang on a branch about 60 ps ahead of the
        registers.
      - Hold at FF on every macro pin after the tree, buffer count recorded.
-     - open: lead 37 to 94 ps at SS but -18 to 37 ps at FF, 2,008 hold buffers (pfc_port-15); see C7
+     - superseded by C7
    * - R12
      - The core clock's skew of 200.6 ps on the extracted levels of runs
        pfc_port-22 and sulmona_pfc-10 is the sum of terms that no check
@@ -248,9 +260,18 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - high
      - Branch at the partition's clock pin so the north band has its own
        subtree and the middle band is fed over the north tier, and shorten
-       the trunk's levels. Not yet made.
+       the trunk's levels.
      - Insertion and skew script at SS on the extracted layout.
-     - open: 617 ps mean estimated at the top's tree (sulmona_pfc-05)
+     - open: the flat clock check reads core_clk's registers at up to 953.1 ps
+       on the extracted levels of checks-06 (pfc_port-22 with sulmona_pfc-10),
+       with 200.6 ps of skew, of which 86.6 ps lies between the partitions and
+       114.0 ps inside one (R12). The north band's tree hangs on the clock
+       pin's net since commit ``a0db629``, and the trunk has six stages since
+       commit ``ff57fac``. The partition of run pfc_port-23 gives a register
+       mean of 260.9 ps at slow in its views (375.2 ps in pfc_port-22), and
+       the tree stage of run sulmona_pfc-11 puts the partitions' clock pins at
+       293.4 to 315.9 ps. The extracted top has not been measured since
+       checks-06.
    * - C7
      - The SRAM clock branch is mostly wire and the register tree mostly
        cells, so a lead set at SS shrinks at FF, where the macros' 50 ps
@@ -259,7 +280,12 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - Specify the lead at FF (at least 40 ps) and build it from cells. Keep
        any hold buffers at the write and address fan-out roots.
      - Hold at FF after the tree, buffer count recorded.
-     - open: lead -18 to 37 ps at FF, 2,008 hold buffers (pfc_port-15)
+     - open: at the tree stage of run pfc_port-23 the macros lead the
+       registers by -17.9 to 56.7 ps at FF, with 550 hold buffers (43.8 to
+       118.4 ps and 956 in pfc_port-22). The SLVT tree brought the registers
+       earlier, and the SRAM branch, built to lead the slower tree, now trails
+       them on banks 2 and 3 of the south tier. Hold into those macros is left
+       to the repairs.
    * - C8
      - Port 0's farthest fabric bit runs 772 um in the strip against the
        800 um that its budget allows, so the repeater margin falls to 3.6%.
@@ -267,8 +293,9 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - Re-derive the fabric budget on the new die, or narrow the
        partition's ``fab_tx_`` pin span.
      - Top timing after routing, flat timing.
-     - open; the budget is re-derived for the fabric slice (R5), which gives
-       the run a whole cycle
+     - superseded by C22, which measures the same beats on the extracted top.
+       The budget is re-derived for the fabric slice (R5), which gives the run
+       a whole cycle.
    * - C9
      - The north band holds the register map (about 2,230 um2) with the
        egress register and boundary registers, about 64% of its area before
@@ -277,7 +304,11 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - Move the configuration flops that feed ``admission`` and
        ``pause_gen`` into the middle band.
      - Placement density map and global route.
-     - open
+     - closed: the configuration flops were not moved, since holding them by
+       their fan-out made the route worse on the first floorplan
+       (pfc_port-09). Without the move the partition's global route has had no
+       overflow since run pfc_port-16, and has none in pfc_port-23. No density
+       map of the north band has been made.
    * - C10
      - 138 pause pins over about 42 um of macro leave the router no vertical
        capacity above them, and their wires jog at the south edge.
@@ -296,7 +327,11 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - State that the skew limit is measured at registers, with the macro
        branch held to its own lead window.
      - Insertion and skew script.
-     - open
+     - open: the clock check measures skew at registers only and holds the
+       SRAM clock pins to the insertion limit alone (commit ``8970662``), and
+       run checks-06 lists the macros apart from the 200.6 ps register skew.
+       The plan does not yet state this rule or the macro branch's lead
+       window.
    * - C12
      - The partition's clock tree was built and hold repaired on the
        double-spacing clock estimate, and the global-route stage takes those
@@ -307,8 +342,11 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - Estimate the tree at normal spacing on M5 and give every clock net
        over 120 um repeaters once the tree is complete.
      - Hold and setup at global route.
-     - open: hold -266 ps at global route (pfc_port-16); after the change
-       -149 ps before repair (pfc_port-17)
+     - closed: with the tree estimated at normal spacing and the clock's
+       crossing of the north tier in a bank channel (C15), the global route of
+       run pfc_port-23 reads -6.2 ps of hold at fast and -49.7 ps of setup at
+       slow before any repair, against -266 ps of hold in pfc_port-16. What is
+       left belongs to the repair on the routed database (C23).
    * - C13
      - Synthesis merges equal registers: the eight stage-2 reset registers of
        the top and its own copy became one register driving every
@@ -320,9 +358,10 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        reset pin during placement. The partition's copies stay merged and are
        buffered by repair.
      - Top timing at global route.
-     - in part (commit ``b8f0aed``): the register-to-pin path is gone, and
-       stage 1 to the east end's stage 2 misses by 252 ps at the extracted
-       top (sulmona_pfc-06)
+     - closed: the register-to-pin path went with commit ``b8f0aed``, and
+       stage 1 reaches the east end's stage 2 through the reset relays of
+       commit ``36e97a9`` (C14). Neither path is among the setup misses of
+       sign-off run sulmona_pfc-10.
    * - C14
      - Register paths that cross the top's strip in one cycle (the register
        pipe's fan-out to the partitions' copies, the reset's stage 1 to
@@ -333,11 +372,13 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - Put these nets on M6 and M7 with repeaters placed along them, or add
        a register stage in the pipe where the latency budget allows.
      - Top timing at the extracted layout.
-     - in part (commit ``36e97a9``): the register bus and the reset cross
-       the strip through relays a quarter of the strip apart, and the AXI
-       outputs come straight from flops. Setup at the top's tree met at
-       +0.6 ps (sulmona_pfc-07, placement parasitics); the fabric beats to
-       the north pins (-318 ps at global route) stay open.
+     - open: the register bus and the reset cross the strip through relays a
+       quarter of the strip apart, and the AXI outputs come straight from
+       flops (commit ``36e97a9``). The partitions' register copies and the
+       reset are no longer among the setup misses of sign-off run
+       sulmona_pfc-10, but its worst setup path at SS (-92 ps of 91 misses)
+       runs from the register pipe (``top_req_addr[1]``) into the credit
+       table's read enable. The fabric beats are taken over by C22.
    * - C15
      - The partition's register tree is built by the tree builder over the
        whole core, so some of its levels stand in the north band and feed
@@ -350,10 +391,12 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        band's root, so that no tree level crosses a tier, and balance the
        boundary groups after routing in both directions.
      - Port skew at the extracted partition (sign-off clocks).
-     - in part: one tree per band and tier, and the clock crosses the north
-       tier in a bank channel (run pfc_port-20); the boundary groups are
-       balanced on the placement estimate only, and after routing only
-       early groups get delay stages
+     - open: port skew 75 ps at SS with 2 of 780 port registers over the limit
+       (two read pointers of the dequeue unit, sign-off run pfc_port-22). One
+       tree per band and tier and the channel crossing are in place since run
+       pfc_port-20. After routing only the ECO balances the groups, and only
+       early ones, and it has not yet written a database (ECO of pfc_port-22).
+       Port skew has not been measured since pfc_port-22.
 
    * - C16
      - After the buffer has turned over, back-to-back one-beat frames take a
@@ -435,11 +478,14 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - Drive each macro's clock pin from a buffer beside the pin, on the
        channel's own tracks, and measure the branch on the routed layout.
      - SRAM clock lead on the extracted partition, at SS and FF.
-     - fixed in the flow (commit ``2c6da23``): a buffer beside each group
-       of clock pins, fed from the channel's mouth, on the clock crossing's
-       channel net. At the tree stage of run pfc_port-21 the SRAMs lead the
-       register mean by 30 to 116 ps at slow and 4 to 72 ps at fast. The
-       lead on the extracted partition is still to be measured.
+     - closed: a buffer beside each group of clock pins, fed from the
+       channel's mouth, on the clock crossing's channel net (commit
+       ``2c6da23``). On the extracted levels of checks-06 every macro clock
+       pin of ``u_port0`` and ``u_port7`` is ahead of the earliest register at
+       SS (``u_port0``: macros 703.6 to 832.2 ps, registers from 839.1 ps),
+       and the seven hold misses at FF in sign-off of pfc_port-22 are all scan
+       paths. The lead at FF has not been read on an extraction. The faster
+       tree of pfc_port-23 shortens the lead again (C7).
    * - C21
      - On the extracted top of run sulmona_pfc-09 the trunk reaches the
        partitions' clock pins at about 440 ps at slow against 347 ps at the
@@ -453,14 +499,15 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        rule kept through global route, and the top's balance taken from the
        extraction rather than the placement estimate.
      - Flat clock check on the extracted top.
-     - open: found in the final report of run sulmona_pfc-09. Changed in
-       the flow (commit ``ff57fac``): the rule is three times the minimum
-       width, runs are cut at 240 um, so a partition's pin is six stages
-       from the root. In run sulmona_pfc-10 the extracted trunk reaches
-       ``u_port7/clk`` at 429 ps at SS (about 460 ps before), but the flat
-       clock check reads core_clk's registers at up to 953 ps with 201 ps
-       of skew, since the partition's own insertion grew (C24) and the
-       top's padded registers came out at 843 ps mean.
+     - open: with a triple-width rule and runs cut at 240 um, six stages from
+       the root (commit ``ff57fac``), the extracted trunk of run
+       sulmona_pfc-10 reaches ``u_port7/clk`` at 429 ps at SS (about 460 ps in
+       sulmona_pfc-09), and its top registers came out at 843 ps mean. With
+       SLVT trunk cells held against the later repairs (commit ``8b34d1d``),
+       the tree stage of run sulmona_pfc-11 puts the partitions' clock pins at
+       293.4 to 315.9 ps (329.1 to 400.6 ps in sulmona_pfc-10) and pads the
+       top registers to 670.9 ps. That run stopped at global route, and the
+       extracted trunk has not been measured since sulmona_pfc-10.
    * - C22
      - The fabric outputs of the outermost partitions miss setup by up to
        251 ps on the extracted top (``u_port0`` to ``fab_tx_data[24]``),
@@ -474,15 +521,13 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        these nets.
      - Correlation table of the top; setup of the fabric outputs at
        sign-off.
-     - open: found in the final report of run sulmona_pfc-09. Changed in
-       the flow (commits ``ff57fac`` and ``c09a86c``): the estimate is
-       calibrated, wires over 150 um are buffered and the global route is
-       resistance-aware. In run sulmona_pfc-10 the fabric outputs miss by
-       up to 150 ps at extraction (267 ps before); the beat still takes
-       about 620 ps from the partition's pin to the port, and its required
-       time counts from top registers that came out later than the
-       partitions' registers (C21). The beats are now registered beside the
-       pins (R5).
+     - open: in sign-off run sulmona_pfc-10 the fabric outputs miss by 146 ps
+       at SS (267 ps in sulmona_pfc-09), and the flat check of checks-06 by
+       175 ps. The beats are now registered in a slice beside the fabric pins
+       (R5, commit ``f053ae1``), and the partition budgets its ``fab_tx_*``
+       outputs as registered ports (commits ``2581433`` and ``495b0cd``). The
+       top with the slice is being built as run sulmona_pfc-12 and has not
+       been measured yet.
    * - C23
      - With the resistance-aware global route, the repair that follows it
        can stop the stage: in run pfc_port-22, repair_design buffered a net
@@ -497,8 +542,17 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        database), or repair before a final resistance-aware route; keep the
        top's repairs under a guard that ends them on this error.
      - Setup and slew at sign-off of the partition after the ECO.
-     - open: found in run pfc_port-22; the top's repairs run under a guard
-       (commit ``533a50e``)
+     - open: the ECO on the routed database of pfc_port-22 repaired against
+       the extraction from -121.1 to -59.4 ps, estimated with the new nets
+       then lacking parasitics (``EST-0027``, fixed in commit ``894565a``).
+       Its full re-route was stopped at 2,833 markers after 70 minutes. The
+       full detailed route of run pfc_port-23 fell along the same curve
+       (25,611 markers after its first iteration, 8,827 after its third) and
+       finished in 3,442 s on 10 threads, so the ECO's re-route is as long as
+       a full route rather than one that does not converge. Without the ECO,
+       pfc_port-23 reads -169.5 ps at slow on its extraction, through
+       unresized placement buffers. The top's repairs run under a guard
+       (commit ``533a50e``).
    * - C24
      - The partition's region feeds took 17 delay stages in run
        pfc_port-22 (nine on the north band's feed, five on the north
@@ -537,4 +591,7 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        does, and compare the control clock's insertion at each corner
        there before changing its branch.
      - Setup at SS and hold at FF of the scan inputs at the top's sign-off.
-     - open: found in the final report of run sulmona_pfc-10
+     - open: the flow's final figures are written one corner a session since
+       commit ``8f182fc``, and on the partition they read as before. The top's
+       have not been run that way, so the scan inputs have not been measured
+       since run sulmona_pfc-10, whose sign-off did not list the path.
