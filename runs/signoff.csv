@@ -8,10 +8,10 @@ pfc_port,core_area_um2,56683.1
 pfc_port,die_area_um2,58203.3
 pfc_port,excepted_endpoints,0
 pfc_port,exceptions,2
-pfc_port,hold_slack_ns,-0.002022
+pfc_port,hold_slack_ns,-0.008976
 pfc_port,period_ns,1.176
 pfc_port,power_mw,106.381
-pfc_port,setup_slack_ns,-0.12114
+pfc_port,setup_slack_ns,-0.169496
 pfc_port,synth_cells,54386
 pfc_port,timed_endpoints,33910
 pfc_port,wire_length_um,969520
