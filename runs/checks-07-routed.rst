@@ -1,0 +1,43 @@
+checks-07: own checks on pfc_port-23
+====================================
+
+The project's routed checks on the partition of run pfc_port-23, its global
+route (``9_grt.odb``) against its final extraction, run for the partition
+alone with ``tests/timing/routed.py`` (the top's level waits for run
+sulmona_pfc-12).
+
+Global route against extraction (correlation)
+---------------------------------------------
+
+::
+
+  M2      estimate 40,398.4 fF, extracted 30,238.3 fF (+33.6%)   over
+  M4      estimate 39,988.1 fF, extracted 47,554.4 fF (-15.9%)   over
+  M5      estimate 39,167.3 fF, extracted 38,771.4 fF (+1.0%)
+  total   estimate 185,719.1 fF, extracted 185,287.2 fF (+0.2%)
+  delay on the 200 worst setup paths: error up to 14.1%, mean -3.8%
+
+  CORRELATION FAIL (M2, M4, path delay)
+
+The total stays within 1% after the calibration, and the path error falls
+from 20.7% (pfc_port-22) to 14.1%. The global route still puts about a
+third more wire on M2 and less on M4 than the detailed router.
+
+Stage margins
+-------------
+
+::
+
+  level     endpoints  GR slack >= 15  extracted < 0  GR WNS  extracted WNS  worst change
+  pfc_port      16955           16784            237   -49.8         -169.2        -141.6
+
+  MARGIN FAIL: 237 endpoints, for example u_dequeue.qstat_head_cells[0] D:
+  42.8 ps at global route, -68.9 ps extracted
+
+237 endpoints that met the 15 ps margin at global route miss after
+extraction (88 in pfc_port-22). The worst changes follow the clock: the
+extracted tree puts up to 67 ps between registers that the estimate kept
+closer, on top of the wire error.
+
+Not run here: the flat timing and clock checks, which need the top of run
+sulmona_pfc-12, and the netlist checks on the new layouts.

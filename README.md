@@ -19,35 +19,36 @@ south and the middle band between them, is shown in
 ## Targets and measured results
 
 **The design is not signed off.** Neither level has given SIGNOFF PASS. The
-partition's latest sign-off run (`pfc_port-22`) ended SIGNOFF OPEN, and the
-top's (`sulmona_pfc-10`) ended SIGNOFF FAIL.
+partition's latest sign-off run (`pfc_port-23`) ended SIGNOFF FAIL with 23
+checks passed, and the top's (`sulmona_pfc-10`) ended SIGNOFF FAIL.
 
-The routed figures come from runs `pfc_port-22` and `sulmona_pfc-10`, which
-built the RTL frozen at commit `0eb6bd7` with the flow up to commit
-`533a50e`, and from the project's own checks on those layouts (run
-`checks-06`). The testbench figures come from run `checks-03` on the same
-RTL. Each row names the run or commit that its figure comes from. Nothing
-committed after `533a50e` is in these figures, and the changes since then
-are listed as open below.
+The partition's figures come from run `pfc_port-23` (flow of commit
+`2581433`, RTL frozen at `0eb6bd7`) and its sign-off. The top's come from
+run `sulmona_pfc-10` (flow of `533a50e`), built before the fabric slice,
+the new top grid and the new clock tree; the top built with them
+(`sulmona_pfc-12`) is still in its sign-off run. The project's own checks
+come from runs `checks-06` and `checks-07`, the testbench figures from run
+`bench-03` on the RTL with the fabric slice (commit `f053ae1`). Each row
+names its run.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Receive rate, slowest port | at least 108.7 Gb/s | 108.84 Gb/s | bench run `workload`, frozen RTL `0eb6bd7` (run `checks-03`) |
-| Transmit rate, slowest port | at least 108.7 Gb/s | 108.83 Gb/s | bench run `workload`, frozen RTL `0eb6bd7` (run `checks-03`) |
-| Pause request latency | at most 6 cycles | 6 cycles | bench run `pause`, frozen RTL `0eb6bd7` (run `checks-03`) |
-| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -121.1 ps; top -92.5 ps, fabric outputs -145.8 ps | sign-off runs `pfc_port-22`, `sulmona_pfc-10` |
-| Hold at SS and FF | no negative slack | partition -2.0 ps at FF on 7 scan paths; top -4.4 ps at FF on 27 register-bus paths | sign-off runs `pfc_port-22`, `sulmona_pfc-10` |
+| Receive rate, slowest port | at least 108.7 Gb/s | 108.84 Gb/s | bench run `workload` on the RTL with the fabric slice (run `bench-03`) |
+| Transmit rate, slowest port | at least 108.7 Gb/s | 108.82 Gb/s | bench run `workload` on the RTL with the fabric slice (run `bench-03`) |
+| Pause request latency | at most 6 cycles | 6 cycles | bench run `pause` (run `bench-03`) |
+| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -169.5 ps (339 endpoints); top -92.5 ps, fabric outputs -145.8 ps (before the slice) | sign-off runs `pfc_port-23`, `sulmona_pfc-10` |
+| Hold at SS and FF | no negative slack | partition -9.0 ps at FF on 40 scan paths; top -4.4 ps at FF on 27 register-bus paths | sign-off runs `pfc_port-23`, `sulmona_pfc-10` |
 | Static IR drop, top | 1.7% per rail | VDD 3.92%, VSS 3.64% | sign-off run `sulmona_pfc-10` |
 | Insertion delay | 595 ps core, 714 ps control | flat, extracted, SS: core_clk up to 953 ps, ctrl_clk 928 ps | `make check-clock` on `pfc_port-22` and `sulmona_pfc-10` (run `checks-06`) |
 | Skew per domain | at most 100 ps | flat, extracted, SS: core_clk 201 ps, ctrl_clk 2 ps | `make check-clock` (run `checks-06`) |
-| Port register skew (partition) | 5% of the period, 58.8 ps | 75 ps, 2 of 780 registers over (was 346) | sign-off run `pfc_port-22` |
+| Port register skew (partition) | 5% of the period, 58.8 ps | 42 ps at SS, 51 ps at FF, none of 777 registers over | sign-off run `pfc_port-23` |
 | SLVT share | at most 35% of instances | partition 5.5% of all placed cells (7.7% of logic cells), top 10.7% (20.7%) | `make check-slvt` on the final databases of `pfc_port-22` and `sulmona_pfc-10` (run `checks-06`) |
 | Partition starting utilization | 54% | 53.9% | `make check-util` on the scan database of `pfc_port-19` |
 | Channels between partitions | at most 12 um | 10 um | top floorplan, commit `af3f189` |
-| Static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition within its share (sign-off ir check passes, run `pfc_port-22`; VDD 0.38%, VSS 0.42% in `pfc_port-21`) | sign-off runs |
+| Static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition VDD 0.40%, VSS 0.37% | sign-off run `pfc_port-23` |
 | Scan | every chain shifts | 36 chains, all 62,714 flops, on the final netlists of both routed levels | `make check-scan`, run `checks-06` |
-| Global route against OpenRCX | within 5% | total capacitance +0.6% (partition), -1.8% (top); per layer up to +34% (M2, partition) and path delay error up to 20.7% and 30.0%: fails | `make check-correlation`, run `checks-06` |
-| Stage margins hold after routing | every path | 88 partition and 280 top endpoints lose their margin (443 and 403 before the calibration) | `make check-margin`, run `checks-06` |
+| Global route against OpenRCX | within 5% | partition total capacitance +0.2%, but M2 +33.6% and M4 -15.9%, path delay error up to 14.1%: fails (top: -1.8% total, run `checks-06`) | `make check-correlation` on `pfc_port-23` (run `checks-07`) |
+| Stage margins hold after routing | every path | 237 partition endpoints lose their margin (run `checks-07`, `pfc_port-23`); 280 top endpoints (run `checks-06`) | `make check-margin` |
 | Size | about 207,000 instances planned | about 554,000 placed instances | run `trial-01` |
 
 The size is more than twice the first estimate. The Sulmona-PFC plan
@@ -59,95 +60,75 @@ stays at 512 cells.
 ### Closed
 
 - The specification (Sulmona-PFC interface), the plan, the integration
-  notes and the design review. Every review finding is covered by a run or
-  listed as open.
+  notes, the flow guide and the design review. Every review finding is
+  covered by a run or listed as open.
 - The Murphi models of the pause request protocol and of the link manager
   with its paired free lists, which both pass (`make model`), and the
-  Python reference model.
-- The RTL of every unit of both levels, frozen at commit `0eb6bd7`
-  (Sulmona-PFC plan, Verification plan). On it the self-checking testbench
-  passes all eleven runs on both levels, line and branch coverage is 100%
-  with one listed exclusion, and the mutant run catches 28 of 30 mutants
-  and 17 of 20 control mutants (run `checks-03`). The partition's sign-off
-  runs catch 26 of 30 and 18 of 20, and the record of sign-off run
-  `pfc_port-21` lists the survivors.
+  Python reference model, which releases a cell at the fabric slice.
+- The RTL of every unit of both levels, frozen at commit `0eb6bd7`, and the
+  fabric output slice added after the freeze (commit `f053ae1`, reason in
+  the Sulmona-PFC plan, Verification plan). The self-checking testbench
+  passes all eleven runs with the slice, line and branch coverage is
+  complete with one listed exclusion, and the mutant run catches 28 of 30
+  and 18 of 20 control mutants (run `bench-03`); four survivors are listed
+  there. The stall case `fabric_stall_occupancy` and the reset edges fail
+  on the RTL before the slice.
 - The four-state reset check of the RTL and of both final netlists, the
   scan flush through all 36 chains, the SLVT share and the partition's
   starting utilization (run `checks-06`). Each bad input of the netlist
   checks fails as expected (`make check-cases`, run `checks-05`).
-- The constraints of both levels in both modes. `signoff run --early`
+- The constraints of both levels in both modes, with the partition's
+  `fab_tx_*` outputs budgeted against the slice. `signoff run --early`
   passes in CI on the partition's placed database and on the top's
   synthesized netlist.
-- Synthesis, placement, clock trees and routing of both levels on the
-  designed floorplan, with four scan chains in each partition and four in
-  the top (runs `pfc_port-22` and `sulmona_pfc-10`). The top is built in
-  one pass on the routed partition's final views. Its trunk keeps the
-  triple-width rule through global route, and it routes with no violation.
-- At sign-off the partition's LVS and IR drop pass (run `pfc_port-22`), and
-  so do the top's LVS, routing, crossings, DRC with the trunk's width rule,
-  and LEF comparison (run `sulmona_pfc-10`).
+- The partition's clock tree: SLVT clock cells and region feeds counted
+  once (design review C24) bring the registers' insertion to 281.7 ps mean
+  with 49.9 ps of spread at the tree stage (410.3 and 104.1 ps before), and
+  the port registers' skew passes at sign-off at every corner (run
+  `pfc_port-23`).
+- At the partition's sign-off the IR drop, DRC, equivalence, crossings,
+  power, bench, gate simulation, mutants and coverage pass (run
+  `pfc_port-23`).
+- The top's IR drop was traced (run record `sulmona_pfc-10-ir`): each
+  partition's current entered the top's grid through one via column. The
+  grid and the abstract are changed; the probe reads 0.20%.
 
-### Open in the measured runs
+### Open
 
 Each of these misses stands in `signoff/pending` with its figure, and the
 run records give the figures and causes in full.
 
-- Partition sign-off (run `pfc_port-22`, SIGNOFF OPEN). The misses are
-  setup, slew on long nets, the skew of two port registers and one M4
-  spacing marker.
-  The worst paths run through placement-stage buffers that nothing
-  resized, because the repair after the resistance-aware global route
-  stopped on a router error and was taken out (Design review, C23).
-- Top sign-off (run `sulmona_pfc-10`, SIGNOFF FAIL with 22 checks passed).
-  The misses are IR drop, setup in the strip and on the fabric outputs
-  (C22), hold at FF on 27 register-bus paths, 21 clock pins over the clock
-  slew limit at TT, 549 pins over the slew limit at SS, and the levels
-  check, which reads the partition's OPEN verdict. The flow's own final report, which loads both corners in one
-  session, reads a scan input at -260 ps that sign-off does not list (C25).
-- Clock insertion and skew, flat and extracted (run `checks-06`). The top's
-  registers came out later than the partitions' registers that they were
-  padded to (C21), and the partition's region feeds padded every region
-  (C24).
-- Global route against extraction and the stage margins (run `checks-06`).
-  The capacitance totals agree within 2%, but the figures per layer and the
-  path delays do not, and 88 partition and 280 top endpoints lose their
-  margin after routing.
-- Flat timing across both levels (run `checks-06`). Besides the fabric
-  beats, it finds hold misses on the MAC receive inputs and, in shift mode,
-  on the register bridge, which the top's sign-off does not list. The
-  difference has not been traced.
-
-### Landed since the measured runs
-
-These changes are committed but not yet measured in a complete layout or
-sign-off run.
-
-- The fabric output slice (commit `f053ae1`). The top has a two-entry
-  register slice per port beside the north fabric pins, so that the outer
-  partitions' beats get a whole cycle to reach it. A cell is now released
-  at the slice, and the core reset must last at least 9 cycles. The
-  testbench case that stalls the fabric behind the slice is still being
-  written.
-- The top's cell count with the slices. Its synthesis for the next top
-  build gives 45,827 logic cells (37,307 before), against the 45,000 planned;
-  the sign-off size check bounds it at 67,500 and passes
-  (`signoff run --only size` on that netlist).
-- The partition built as run `pfc_port-23` (commit `2581433`). Its clock
-  tree uses SLVT clock cells and counts the region feeds once, and the
-  design review gives its tree-stage figures (C24). Its `fab_tx_*` outputs
-  are budgeted against the slice. The first full ECO is to run on this
-  partition.
-- The ECO attempt on the routed database of `pfc_port-22` (run
-  `pfc_port-22-eco`). The repair against the extraction took setup from
-  -121.1 ps to -59.4 ps, but its new nets were timed without wire, and the
-  full re-route stood at 2,833 markers after 70 minutes and was stopped
-  without writing a database. Changed nets now get the placement estimate
-  in the ECO.
-- The top's power grid and the partition abstract's supply pins. The IR
-  drop of `sulmona_pfc-10` was traced to each partition's current entering
-  the top's grid through a single via column (its IR-drop record). M8 and
-  M9 are now filled with supply straps, and the abstract gives each M6
-  strap in 5.4 um pieces. Both take effect in the next top build.
+- Partition setup (-169.5 ps), hold (-9.0 ps on scan paths), slew (428
+  pins) and one output (-59 ps), run `pfc_port-23`. The worst path loses
+  67 ps to skew between its launching and capturing registers and passes
+  placement-stage buffers that nothing resized. The ECO on the routed
+  database is the fix; its repair works (-121.1 to -59.4 ps estimated on
+  `pfc_port-22`), but its full re-route of every net takes as long as a
+  detailed route (about an hour with the machine to itself) and has not
+  completed on this layout (C23).
+- Partition routing and LVS: five router markers and one short at two
+  read-data pins of one macro, which routing those nets again did not
+  clear (run `pfc_port-23`).
+- Top sign-off (run `sulmona_pfc-10`, before today's changes): setup in the
+  strip and on the fabric outputs (C22), hold at FF on 27 register-bus
+  paths, 21 clock pins over the clock slew limit, 549 slew pins, IR drop,
+  and the partition's verdict. The top built with the slice, the filled
+  grid and the held SLVT trunk (`sulmona_pfc-12`) reads +18.9 ps setup
+  after its tree stage's repair and -4.4 ps at its global route; its
+  sign-off run has not ended.
+- Clock insertion and skew, flat and extracted (run `checks-06`: core_clk
+  953 ps and 201 ps of skew). At the tree stage of `sulmona_pfc-12` the
+  partitions' clock pins lie within 22.5 ps of each other and the
+  registers at about 558 ps; the extracted figures are to come.
+- Global route against extraction and the stage margins: per layer (M2,
+  M4) and per path on the partition, and 237 partition endpoints that lose
+  their margin (run `checks-07`).
+- Flat timing across both levels (run `checks-06`): hold misses on the MAC
+  receive inputs and, in shift mode, on the register bridge, which the
+  top's sign-off does not list. The difference has not been traced.
+- CI takes about 40 minutes from a fresh clone against the 20-minute aim.
+  The partition's bench now runs beside the top's (commit `57becf2`); not
+  yet timed from a fresh clone.
 
 ## Running it
 
