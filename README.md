@@ -10,11 +10,17 @@ deficit round-robin schedulers and fabric credits, the pause-quanta timebase
 and the interrupt roll-up. Both levels are built at full size, with eight
 partitions of 18 SRAMs each, 144 SRAMs in all.
 
-![Top level routed in detail in run sulmona_pfc-10, with the partition of run pfc_port-22 merged in, showing the eight partitions in a row and the strip along the north edge in routing metals only](runs/sulmona_pfc_routed.png)
+![Top level of run sulmona_pfc-12: the eight partitions in a row under the strip, the strip's cells coloured by unit with the clock tree drawn over them](runs/sulmona_pfc_units.png)
 
-The routed partition of run `pfc_port-22`, with its SRAM tiers north and
-south and the middle band between them, is shown in
-[runs/pfc_port_routed.png](runs/pfc_port_routed.png).
+Close-ups of the strip's centre show its cells by unit
+([runs/sulmona_pfc_centre_units.png](runs/sulmona_pfc_centre_units.png)) and
+its wires by metal group
+([runs/sulmona_pfc_centre_metals.png](runs/sulmona_pfc_centre_metals.png)).
+The partition of run `pfc_port-23`, with its SRAM tiers north and south and
+the middle band between them, is drawn by unit with its clock tree in
+[runs/pfc_port_units.png](runs/pfc_port_units.png) and by metal group in
+[runs/pfc_port_metals.png](runs/pfc_port_metals.png). The pictures are
+drawn by `flow/common/render_units.py` from the final databases.
 
 ## Targets and measured results
 
