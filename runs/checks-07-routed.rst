@@ -39,5 +39,26 @@ extraction (88 in pfc_port-22). The worst changes follow the clock: the
 extracted tree puts up to 67 ps between registers that the estimate kept
 closer, on top of the wire error.
 
-Not run here: the flat timing and clock checks, which need the top of run
+Not run here at first: the flat timing and clock checks, which needed the top of run
 sulmona_pfc-12, and the netlist checks on the new layouts.
+
+Clock tree, flat, extracted, SS (``make check-clock``)
+------------------------------------------------------
+
+On pfc_port-23 and sulmona_pfc-12::
+
+  core_clk skew terms: trunk spread 27.9 ps (partition register means 696.6 to 724.5 ps),
+    partition spread 80.1 ps (worst copy), top registers 683.2 to 765.7 ps against the
+    partitions' 647.9 to 755.9 ps
+  core_clk: insertion 765.7 ps (limit 595), register skew 117.8 ps (limit 100)
+  ctrl_clk: insertion 778.4 ps (limit 714), register skew 2.6 ps
+
+  CLOCK FAIL: core_clk insertion 765.7 ps is over 595 ps
+  CLOCK FAIL: core_clk skew 117.8 ps is over 100 ps
+  CLOCK FAIL: ctrl_clk insertion 778.4 ps is over 714 ps
+
+Against checks-06 (953.1 ps, 200.6 ps; 928.2 ps) the trunk's spread fell
+from 86.6 ps to 27.9 ps and the partition's own spread from 114.0 ps to
+80.1 ps. The insertion is still the partition's tree behind a 300 ps trunk,
+and the top's own registers, padded to the partitions at the estimate, end
+up to 10 ps after the partitions' latest register at extraction.
