@@ -1,5 +1,5 @@
-checks-07: own checks on pfc_port-23
-====================================
+checks-07: own checks on pfc_port-23 and sulmona_pfc-12
+========================================================
 
 The project's routed checks on the partition of run pfc_port-23, its global
 route (``9_grt.odb``) against its final extraction, run for the partition
@@ -39,8 +39,9 @@ extraction (88 in pfc_port-22). The worst changes follow the clock: the
 extracted tree puts up to 67 ps between registers that the estimate kept
 closer, on top of the wire error.
 
-Not run here at first: the flat timing and clock checks, which needed the top of run
-sulmona_pfc-12, and the netlist checks on the new layouts.
+The clock check below ran once the top of run sulmona_pfc-12 was built.
+Not run here: the correlation and margin checks of the top's level, and the
+netlist checks on the new layouts.
 
 Clock tree, flat, extracted, SS (``make check-clock``)
 ------------------------------------------------------
