@@ -45,8 +45,8 @@ names its run.
 | Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -169.5 ps (339 endpoints); top -92.5 ps, fabric outputs -145.8 ps (before the slice) | sign-off runs `pfc_port-23`, `sulmona_pfc-10` |
 | Hold at SS and FF | no negative slack | partition -9.0 ps at FF on 40 scan paths; top -4.4 ps at FF on 27 register-bus paths | sign-off runs `pfc_port-23`, `sulmona_pfc-10` |
 | Static IR drop, top | 1.7% per rail | VDD 3.92%, VSS 3.64% | sign-off run `sulmona_pfc-10` |
-| Insertion delay | 595 ps core, 714 ps control | flat, extracted, SS: core_clk up to 953 ps, ctrl_clk 928 ps | `make check-clock` on `pfc_port-22` and `sulmona_pfc-10` (run `checks-06`) |
-| Skew per domain | at most 100 ps | flat, extracted, SS: core_clk 201 ps, ctrl_clk 2 ps | `make check-clock` (run `checks-06`) |
+| Insertion delay | 595 ps core, 714 ps control | flat, extracted, SS: core_clk up to 765.7 ps, ctrl_clk 778.4 ps | `make check-clock` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
+| Skew per domain | at most 100 ps | flat, extracted, SS: core_clk 117.8 ps (trunk 27.9, partition 80.1), ctrl_clk 2.6 ps | `make check-clock` (run `checks-07`) |
 | Port register skew (partition) | 5% of the period, 58.8 ps | 42 ps at SS, 51 ps at FF, none of 777 registers over | sign-off run `pfc_port-23` |
 | SLVT share | at most 35% of instances | partition 5.5% of all placed cells (7.7% of logic cells), top 10.7% (20.7%) | `make check-slvt` on the final databases of `pfc_port-22` and `sulmona_pfc-10` (run `checks-06`) |
 | Partition starting utilization | 54% | 53.9% | `make check-util` on the scan database of `pfc_port-19` |
@@ -115,17 +115,22 @@ run records give the figures and causes in full.
 - Partition routing and LVS: five router markers and one short at two
   read-data pins of one macro, which routing those nets again did not
   clear (run `pfc_port-23`).
-- Top sign-off (run `sulmona_pfc-10`, before today's changes): setup in the
+- Top sign-off (run `sulmona_pfc-10`, before the slice): setup in the
   strip and on the fabric outputs (C22), hold at FF on 27 register-bus
   paths, 21 clock pins over the clock slew limit, 549 slew pins, IR drop,
   and the partition's verdict. The top built with the slice, the filled
-  grid and the held SLVT trunk (`sulmona_pfc-12`) reads +18.9 ps setup
-  after its tree stage's repair and -4.4 ps at its global route; its
-  sign-off run has not ended.
-- Clock insertion and skew, flat and extracted (run `checks-06`: core_clk
-  953 ps and 201 ps of skew). At the tree stage of `sulmona_pfc-12` the
-  partitions' clock pins lie within 22.5 ps of each other and the
-  registers at about 558 ps; the extracted figures are to come.
+  grid and the held SLVT trunk on `pfc_port-23` (`sulmona_pfc-12`) routes
+  with no marker and reads -11.2 ps of setup at SS (register pipe into the
+  credit table) and -17.4 ps of hold at FF on input ports in its own final
+  report, one corner a session; the fabric outputs are no longer among the
+  misses. Its sign-off run has not ended.
+- Clock insertion and skew, flat and extracted (run `checks-07` on
+  `pfc_port-23` and `sulmona_pfc-12`): core_clk 765.7 ps against 595 ps
+  with 117.8 ps of skew (trunk 27.9 ps, inside a partition 80.1 ps),
+  ctrl_clk 778.4 ps against 714 ps (953.1, 200.6 and 928.2 ps in
+  `checks-06`). The partition's tree takes about 260 ps behind its pin and
+  the trunk about 300 ps, and the top's registers come out about 110 ps
+  later than the tree stage estimated (C21).
 - Global route against extraction and the stage margins: per layer (M2,
   M4) and per path on the partition, and 237 partition endpoints that lose
   their margin (run `checks-07`).
