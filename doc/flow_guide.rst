@@ -121,7 +121,10 @@ synthesis time is taken from run pfc_port-19.
      - not reached
 
 The stage times of pfc_port-22 add up to about 1 hour 45 minutes from the
-floorplan to the final stage. The record of run pfc_port-20 gives about 4
+floorplan to the final stage. Run pfc_port-23 took 1,085 s for its global
+route on 4 threads, 3,442 s for its detailed route on 10 threads (about
+35 GB, so nothing else large may run beside it; a sign-off run beside it
+was killed for memory once), and 141 s for its final stage. The record of run pfc_port-20 gives about 4
 minutes for the final stage with the views and the GDS. The detailed route
 peaks at about 35 GB (runs pfc_port-20 and -21), so it should not share the
 machine with another large job. The ECO stage has not completed a run. In run
@@ -135,7 +138,9 @@ Top stages
 The top's stages write to ``build/sulmona_pfc`` in the same way, and their
 ``.time`` files also record the peak memory. The times come from run
 sulmona_pfc-10, built in one pass with ``TOP_THREADS=8``. The default is 4
-threads.
+threads. Run sulmona_pfc-12, on 7 threads, took about 1 hour 50 minutes
+from synthesis to the merged GDS, 476 s of it for the filled grid, 1,480 s
+for the global route and 2,916 s (13.5 GB) for the detailed route.
 
 .. list-table::
    :header-rows: 1
