@@ -63,3 +63,22 @@ from 86.6 ps to 27.9 ps and the partition's own spread from 114.0 ps to
 80.1 ps. The insertion is still the partition's tree behind a 300 ps trunk,
 and the top's own registers, padded to the partitions at the estimate, end
 up to 10 ps after the partitions' latest register at extraction.
+
+Flat timing (``make check-flat``)
+---------------------------------
+
+Both final netlists, each partition copy's SPEF read with ``-path``, one
+session a mode and corner::
+
+   mode  corner  setup WNS    setup TNS  viol  hold WNS   hold TNS  viol
+   func      ss     -168.0     -41466.0  1574       5.3        0.0     0
+   func      ff      147.7          0.0     0     -20.7    -1900.3   468
+  shift      ss      412.8          0.0     0    -456.6   -24060.7    55
+  shift      ff      609.2          0.0     0    -385.6   -22452.9   514
+
+The fabric beats are no longer among the setup misses (-174.6 ps in
+checks-06); the worst path is the partition's read-data select path, as in
+its own sign-off. The MAC receive inputs miss hold by up to 20.7 ps at FF,
+and in shift mode the register bridge's ``req_wdata`` to ``bus_wdata`` D pins
+miss by up to 456.6 ps, where the top's sign-off lists neither. These two
+differences are still not traced.
