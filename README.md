@@ -134,9 +134,11 @@ run records give the figures and causes in full.
 - Global route against extraction and the stage margins: per layer (M2,
   M4) and per path on the partition, and 237 partition endpoints that lose
   their margin (run `checks-07`).
-- Flat timing across both levels (run `checks-06`): hold misses on the MAC
-  receive inputs and, in shift mode, on the register bridge, which the
-  top's sign-off does not list. The difference has not been traced.
+- Flat timing across both levels (run `checks-07`): setup -168.0 ps inside
+  the partitions (the fabric beats no longer miss), hold -20.7 ps at FF on
+  the MAC receive inputs and, in shift mode, -456.6 ps on the register
+  bridge, which the top's sign-off does not list. The difference has not
+  been traced.
 - CI takes about 40 minutes from a fresh clone against the 20-minute aim.
   The partition's bench now runs beside the top's (commit `57becf2`); not
   yet timed from a fresh clone.
