@@ -39,9 +39,10 @@ extraction (88 in pfc_port-22). The worst changes follow the clock: the
 extracted tree puts up to 67 ps between registers that the estimate kept
 closer, on top of the wire error.
 
-The clock check below ran once the top of run sulmona_pfc-12 was built.
-Not run here: the correlation and margin checks of the top's level, and the
-netlist checks on the new layouts.
+The clock, flat timing and the top's correlation and margin checks below
+ran once the top of run sulmona_pfc-12 was built. Not run here: the
+netlist checks (scan flush, four-state, SLVT, utilization) on the new
+layouts.
 
 Clock tree, flat, extracted, SS (``make check-clock``)
 ------------------------------------------------------
@@ -82,3 +83,17 @@ its own sign-off. The MAC receive inputs miss hold by up to 20.7 ps at FF,
 and in shift mode the register bridge's ``req_wdata`` to ``bus_wdata`` D pins
 miss by up to 456.6 ps, where the top's sign-off lists neither. These two
 differences are still not traced.
+
+Top level (correlation and margin)
+----------------------------------
+
+With the top of run sulmona_pfc-12 (its hold stage's database against its
+final extraction)::
+
+  sulmona_pfc  total 261,807.6 fF estimated, 271,188.6 fF extracted (-3.5%)
+               M4 -12.0%, M5 +83.8%, M6 -10.9%, M7 +69.6%
+  delay on the 200 worst setup paths: error up to 21.7%, mean -7.4%
+  margin: 5 of 19,946 endpoints lose their 15 ps margin (280 in checks-06)
+
+M5 and M7 carry little of the top's wire, so their ratios are large on
+small totals. The margin misses fell with the fabric slice.

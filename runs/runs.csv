@@ -45,5 +45,5 @@ pfc_port-22-eco,533a50e,pfc_port,ECO repair on the extraction; detailed route st
 bench-03,9110c15 (RTL f053ae1),sulmona_pfc,testbench with mutants and coverage,,,,,,,"fabric slice: all 11 runs pass, 108.84 and 108.82 Gb/s, pause latency 6 cycles; mutants 28/30 and 18/20; coverage complete; new case fabric_stall_occupancy fails on the RTL before the slice"
 pfc_port-23,2581433 (RTL 0eb6bd7),pfc_port,detailed route + final extraction,-169.5,-11280.4,-9.5,0,5,,"SLVT clock cells and region feeds counted once: tree insertion 281.7 ps mean, 49.9 ps spread (410.3, 104.1); global route -49.7 ps; five markers at g_bank[2].u_low read-data pins; worst path 67 ps of skew plus unresized placement buffers; view insertion 260.9 ps"
 sulmona_pfc-11,8b34d1d (RTL f053ae1),sulmona_pfc,global route (stopped),-22.2,-148.6,,,,,"on pfc_port-22 final views: fabric slices, SLVT trunk held against repairs, partition clock pins 293.4 to 315.9 ps at the tree stage (329.1 to 400.6); top registers padded to 670.9 ps; stopped for pfc_port-23 views"
-checks-07,bf94d2c,pfc_port,own routed checks on pfc_port-23,,,,,,,"correlation: total +0.2%, M2 +33.6%, M4 -15.9%, path error up to 14.1%: fails; margin: 237 endpoints lose their 15 ps margin (88 in checks-06): fails; top level and flat checks not run yet"
+checks-07,d639e92,both,own routed checks on pfc_port-23 and sulmona_pfc-12,,,,,,,"flat clock core_clk 765.7 ps, skew 117.8 ps, ctrl_clk 778.4 ps: fails; flat timing func/ss setup -168.0 ps, ff hold -20.7 ps, shift hold -456.6 ps: fails; correlation totals +0.2% and -3.5%, per layer and path errors fail; margin 237 and 5 endpoints: fails"
 sulmona_pfc-12,8f182fc (RTL f053ae1),sulmona_pfc,detailed route + final extraction,-11.2,-35.2,-17.4,0,0,,"on pfc_port-23 final views with fabric slices, SLVT trunk held, filled M8/M9: tree-stage pins 293.2 to 315.7 ps; global route -4.4 ps; 0 router markers; extracted one corner a session: setup -11.2 ps at SS, hold -17.4 ps at FF on input ports; top registers 670 ps mean at SS"

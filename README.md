@@ -53,8 +53,8 @@ names its run.
 | Channels between partitions | at most 12 um | 10 um | top floorplan, commit `af3f189` |
 | Static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition VDD 0.40%, VSS 0.37% | sign-off run `pfc_port-23` |
 | Scan | every chain shifts | 36 chains, all 62,714 flops, on the final netlists of both routed levels | `make check-scan`, run `checks-06` |
-| Global route against OpenRCX | within 5% | partition total capacitance +0.2%, but M2 +33.6% and M4 -15.9%, path delay error up to 14.1%: fails (top: -1.8% total, run `checks-06`) | `make check-correlation` on `pfc_port-23` (run `checks-07`) |
-| Stage margins hold after routing | every path | 237 partition endpoints lose their margin (run `checks-07`, `pfc_port-23`); 280 top endpoints (run `checks-06`) | `make check-margin` |
+| Global route against OpenRCX | within 5% | total capacitance +0.2% (partition), -3.5% (top); per layer up to +33.6% (M2, partition) and +83.8% (M5, top, small totals); path delay error up to 14.1% and 21.7%: fails | `make check-correlation` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
+| Stage margins hold after routing | every path | 237 partition and 5 top endpoints lose their margin (88 and 280 in `checks-06`) | `make check-margin` (run `checks-07`) |
 | Size | about 207,000 instances planned | about 554,000 placed instances | run `trial-01` |
 
 The size is more than twice the first estimate. The Sulmona-PFC plan
@@ -131,9 +131,10 @@ run records give the figures and causes in full.
   `checks-06`). The partition's tree takes about 260 ps behind its pin and
   the trunk about 300 ps, and the top's registers come out about 110 ps
   later than the tree stage estimated (C21).
-- Global route against extraction and the stage margins: per layer (M2,
-  M4) and per path on the partition, and 237 partition endpoints that lose
-  their margin (run `checks-07`).
+- Global route against extraction and the stage margins (run `checks-07`):
+  per layer (M2 and M4 on the partition, M4 to M7 on the top) and per path,
+  and 237 partition endpoints and 5 top endpoints that lose their margin
+  after routing.
 - Flat timing across both levels (run `checks-07`): setup -168.0 ps inside
   the partitions (the fabric beats no longer miss), hold -20.7 ps at FF on
   the MAC receive inputs and, in shift mode, -456.6 ps on the register
