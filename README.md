@@ -26,13 +26,13 @@ drawn by `flow/common/render_units.py` from the final databases.
 
 **The design is not signed off.** Neither level has given SIGNOFF PASS. The
 partition's latest sign-off run (`pfc_port-23`) ended SIGNOFF FAIL with 23
-checks passed, and the top's (`sulmona_pfc-10`) ended SIGNOFF FAIL.
+checks passed, and the top's (`sulmona_pfc-12`) fails too.
 
 The partition's figures come from run `pfc_port-23` (flow of commit
 `2581433`, RTL frozen at `0eb6bd7`) and its sign-off. The top's come from
-run `sulmona_pfc-10` (flow of `533a50e`), built before the fabric slice,
-the new top grid and the new clock tree; the top built with them
-(`sulmona_pfc-12`) is still in its sign-off run. The project's own checks
+run `sulmona_pfc-12` (flow of `8f182fc`, RTL with the fabric slice
+`f053ae1`) and its sign-off run, whose DRC had not ended when these figures
+were written. The project's own checks
 come from runs `checks-06` and `checks-07`, the testbench figures from run
 `bench-03` on the RTL with the fabric slice (commit `f053ae1`). Each row
 names its run.
@@ -42,9 +42,9 @@ names its run.
 | Receive rate, slowest port | at least 108.7 Gb/s | 108.84 Gb/s | bench run `workload` on the RTL with the fabric slice (run `bench-03`) |
 | Transmit rate, slowest port | at least 108.7 Gb/s | 108.82 Gb/s | bench run `workload` on the RTL with the fabric slice (run `bench-03`) |
 | Pause request latency | at most 6 cycles | 6 cycles | bench run `pause` (run `bench-03`) |
-| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -169.5 ps (339 endpoints); top -92.5 ps, fabric outputs -145.8 ps (before the slice) | sign-off runs `pfc_port-23`, `sulmona_pfc-10` |
-| Hold at SS and FF | no negative slack | partition -9.0 ps at FF on 40 scan paths; top -4.4 ps at FF on 27 register-bus paths | sign-off runs `pfc_port-23`, `sulmona_pfc-10` |
-| Static IR drop, top | 1.7% per rail | VDD 3.92%, VSS 3.64% | sign-off run `sulmona_pfc-10` |
+| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -169.5 ps (339 endpoints); top -16.0 ps (11 endpoints, a pause ready input), fabric outputs met | sign-off runs `pfc_port-23`, `sulmona_pfc-12` |
+| Hold at SS and FF | no negative slack | partition -9.0 ps at FF on 40 scan paths; top -15.1 ps at FF (101 endpoints in the schedulers), -2.1 ps at TT | sign-off runs `pfc_port-23`, `sulmona_pfc-12` |
+| Static IR drop, top | 1.7% per rail | VDD 0.57% (3.92% in `sulmona_pfc-10`) | sign-off run `sulmona_pfc-12` |
 | Insertion delay | 595 ps core, 714 ps control | flat, extracted, SS: core_clk up to 765.7 ps, ctrl_clk 778.4 ps | `make check-clock` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
 | Skew per domain | at most 100 ps | flat, extracted, SS: core_clk 117.8 ps (trunk 27.9, partition 80.1), ctrl_clk 2.6 ps | `make check-clock` (run `checks-07`) |
 | Port register skew (partition) | 5% of the period, 58.8 ps | 42 ps at SS, 51 ps at FF, none of 777 registers over | sign-off run `pfc_port-23` |
@@ -115,15 +115,12 @@ run records give the figures and causes in full.
 - Partition routing and LVS: five router markers and one short at two
   read-data pins of one macro, which routing those nets again did not
   clear (run `pfc_port-23`).
-- Top sign-off (run `sulmona_pfc-10`, before the slice): setup in the
-  strip and on the fabric outputs (C22), hold at FF on 27 register-bus
-  paths, 21 clock pins over the clock slew limit, 549 slew pins, IR drop,
-  and the partition's verdict. The top built with the slice, the filled
-  grid and the held SLVT trunk on `pfc_port-23` (`sulmona_pfc-12`) routes
-  with no marker and reads -11.2 ps of setup at SS (register pipe into the
-  credit table) and -17.4 ps of hold at FF on input ports in its own final
-  report, one corner a session; the fabric outputs are no longer among the
-  misses. Its sign-off run has not ended.
+- Top sign-off (run `sulmona_pfc-12`): setup -16.0 ps on a pause ready
+  input, hold -15.1 ps at FF in the schedulers and -2.1 ps at TT, two
+  clock pins at 64.3 ps of clock slew at TT, 258 slew pins, and the
+  partition's verdict. IR drop (0.57%), LVS, routing, crossings, power,
+  bench and mutants pass; the fabric outputs no longer miss (C22). The
+  sign-off run's DRC had not ended when this was written.
 - Clock insertion and skew, flat and extracted (run `checks-07` on
   `pfc_port-23` and `sulmona_pfc-12`): core_clk 765.7 ps against 595 ps
   with 117.8 ps of skew (trunk 27.9 ps, inside a partition 80.1 ps),
