@@ -521,13 +521,10 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        these nets.
      - Correlation table of the top; setup of the fabric outputs at
        sign-off.
-     - open: in sign-off run sulmona_pfc-10 the fabric outputs miss by 146 ps
-       at SS (267 ps in sulmona_pfc-09), and the flat check of checks-06 by
-       175 ps. The beats are now registered in a slice beside the fabric pins
-       (R5, commit ``f053ae1``), and the partition budgets its ``fab_tx_*``
-       outputs as registered ports (commits ``2581433`` and ``495b0cd``). The
-       top with the slice is being built as run sulmona_pfc-12 and has not
-       been measured yet.
+     - closed: with the fabric slice (commit ``f053ae1``) the fabric
+       outputs are no longer among the setup misses of the top's sign-off
+       (run sulmona_pfc-12, worst setup -16.0 ps on a pause ready input)
+       or of the flat check (run checks-07)
    * - C23
      - With the resistance-aware global route, the repair that follows it
        can stop the stage: in run pfc_port-22, repair_design buffered a net

@@ -95,9 +95,13 @@ stays at 512 cells.
 - At the partition's sign-off the IR drop, DRC, equivalence, crossings,
   power, bench, gate simulation, mutants and coverage pass (run
   `pfc_port-23`).
-- The top's IR drop was traced (run record `sulmona_pfc-10-ir`): each
-  partition's current entered the top's grid through one via column. The
-  grid and the abstract are changed; the probe reads 0.20%.
+- The top's IR drop (run record `sulmona_pfc-10-ir`): each partition's
+  current had entered the top's grid through one via column. With M8 and
+  M9 filled and the abstract's supply straps in pieces, the sign-off run of
+  `sulmona_pfc-12` reads 0.57% against 1.7%.
+- The fabric outputs: with the slice they are no longer among the top's
+  setup misses at sign-off or in the flat check (runs `sulmona_pfc-12`,
+  `checks-07`).
 
 ### Open
 
