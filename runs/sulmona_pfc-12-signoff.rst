@@ -6,7 +6,14 @@ sulmona_pfc-12 (partition pfc_port-23 merged, its sign-off run before it),
 after the IR feed points were regenerated from the filled grid (commit
 ``a8c299a``). A first start, with the old feed points, was stopped after
 ten minutes, when ``rebuilt`` showed that the committed feed points no
-longer matched the grid.
+longer matched the grid. The run took 76 minutes and ended::
+
+  SIGNOFF FAIL sulmona_pfc (not signed off): 25 passed; failed: ir, record; open: slack, clocks, electrical, levels
+
+``ir`` fails only on its stale pending row and ``record`` on figures that
+moved with the slice and the grid (synthesized cells 51,128 against
+41,353, setup, endpoints, cell area, wire length); ``levels`` reads the
+partition's FAIL. DRC passes on 1,241 of the die's 6,204 windows.
 
 ==========  =============================================  =============================================
 Check       sulmona_pfc-12                                 sulmona_pfc-10

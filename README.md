@@ -26,13 +26,13 @@ drawn by `flow/common/render_units.py` from the final databases.
 
 **The design is not signed off.** Neither level has given SIGNOFF PASS. The
 partition's latest sign-off run (`pfc_port-23`) ended SIGNOFF FAIL with 23
-checks passed, and the top's (`sulmona_pfc-12`) fails too.
+checks passed, and the top's (`sulmona_pfc-12`) ended SIGNOFF FAIL with 25
+passed.
 
 The partition's figures come from run `pfc_port-23` (flow of commit
 `2581433`, RTL frozen at `0eb6bd7`) and its sign-off. The top's come from
 run `sulmona_pfc-12` (flow of `8f182fc`, RTL with the fabric slice
-`f053ae1`) and its sign-off run, whose DRC had not ended when these figures
-were written. The project's own checks
+`f053ae1`) and its sign-off run. The project's own checks
 come from runs `checks-06` and `checks-07`, the testbench figures from run
 `bench-03` on the RTL with the fabric slice (commit `f053ae1`). Each row
 names its run.
@@ -123,8 +123,10 @@ run records give the figures and causes in full.
   input, hold -15.1 ps at FF in the schedulers and -2.1 ps at TT, two
   clock pins at 64.3 ps of clock slew at TT, 258 slew pins, and the
   partition's verdict. IR drop (0.57%), LVS, routing, crossings, power,
-  bench and mutants pass; the fabric outputs no longer miss (C22). The
-  sign-off run's DRC had not ended when this was written.
+  bench, mutants and DRC pass; the fabric outputs no longer miss (C22).
+  The run also fails on its stale IR pending row, now removed, and on
+  figures that moved from `runs/signoff.csv`, which a `--record` run
+  renews.
 - Clock insertion and skew, flat and extracted (run `checks-07` on
   `pfc_port-23` and `sulmona_pfc-12`): core_clk 765.7 ps against 595 ps
   with 117.8 ps of skew (trunk 27.9 ps, inside a partition 80.1 ps),
