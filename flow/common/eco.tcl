@@ -1,14 +1,16 @@
 # Post-route ECO on a routed database, sourced by the ECO stage of each level
 #
 # One round: extract the routed wires, repair slew, setup and hold against
-# the extraction, legalize the new and resized cells, route the nets whose
-# pins changed or moved again globally, then take the wires off every net and
-# route all of them again in detail on the guides, and fill. Detailed routing
-# of the changed nets alone, with the other wires kept, found those wires on
-# the pins of the cells that legalization had moved and stopped at 1.6
-# million violations (run pfc_port-18). Timing of the untouched nets is the extraction's; the
-# repair's own nets carry the resizer's estimate until the final stage
-# extracts the result again.
+# the extraction, legalize the new and resized cells with every other cell
+# held in place, take the wires off the nets whose pins changed or moved,
+# route those nets again globally and in detail with every other wire kept,
+# and fill. Legalizing with nothing held had moved cells under the kept
+# wires, and routing the changed nets alone then stopped at 1.6 million
+# violations (run pfc_port-18); routing every net again instead took as
+# long as the first detailed route and had not converged after 70 minutes
+# (ECO of run pfc_port-22). Timing of the untouched nets is the
+# extraction's; the repair's own nets carry the resizer's estimate until the
+# final stage extracts the result again.
 
 proc eco_extract {spef} {
   if {![info exists ::eco_corner_defined]} {
@@ -22,9 +24,13 @@ proc eco_extract {spef} {
   # and the repair saw them with almost no wire (ECO of run pfc_port-22).
   estimate_parasitics -placement
   # Each corner reads the extraction on its own, or the fast corner keeps
-  # part of the estimate.
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
+  # part of the estimate. A session with one corner has no named corners.
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
   }
 }
 
@@ -79,6 +85,32 @@ proc eco_changed_nets {before} {
   return [dict keys $changed]
 }
 
+# Legalization of the repair's cells alone. Every instance that the
+# snapshot holds at its place, orientation and master is locked while the
+# legalizer runs and placed again after it, so only new, resized and turned
+# cells move, and the wires of the nets that they do not touch stay valid.
+# The command is the level's legalization.
+proc eco_legalize {before command} {
+  lassign $before insts nets
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts $name]} {
+      continue
+    }
+    set state [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if {[dict get $insts $name] eq $state && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "ECO: [llength $locked] instances held in place for legalization"
+  $command
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 proc eco_unroute {names} {
   set block [ord::get_db_block]
   set cleared 0
@@ -96,17 +128,6 @@ proc eco_unroute {names} {
   puts "ECO: wires taken off $cleared nets"
 }
 
-# Every wire of every signal and clock net
-proc eco_unroute_all {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      lappend names [$net getName]
-    }
-  }
-  eco_unroute $names
-}
-
 # The nets named in router errors such as DRT-1231 (a pin without access)
 proc eco_error_nets {message} {
   set names {}
@@ -119,8 +140,8 @@ proc eco_error_nets {message} {
 # Detailed route of the ECO. A pin without an access point on a net that the
 # repair did not touch can stop the router (DRT-1231). Those nets lose their
 # wires too and the router runs once more.
-proc eco_detailed_route {reports summary} {
-  set options [list -output_drc $reports/eco_drt_violations.rpt -drc_report_iter_step 10 \
+proc eco_detailed_route {reports summary {name eco}} {
+  set options [list -output_drc $reports/${name}_drt_violations.rpt -drc_report_iter_step 10 \
     -droute_end_iter 64 -verbose 1 -save_guide_updates]
   if {[catch {detailed_route {*}$options} message]} {
     set nets [eco_error_nets $message]
@@ -134,8 +155,8 @@ proc eco_detailed_route {reports summary} {
     detailed_route {*}$options
   }
   set violations 0
-  if {[file exists $reports/eco_drt_violations.rpt]} {
-    set handle [open $reports/eco_drt_violations.rpt]
+  if {[file exists $reports/${name}_drt_violations.rpt]} {
+    set handle [open $reports/${name}_drt_violations.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $handle]]
     close $handle
   }

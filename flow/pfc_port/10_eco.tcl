@@ -183,13 +183,12 @@ repair_timing -setup -setup_margin $setup_margin(drt)
 set hold_before [hold_buffer_count]
 repair_hold $hold_margin
 puts $summary "hold buffers         [expr {[hold_buffer_count] - $hold_before}]"
-legalize
+eco_legalize $before legalize
 set changed [eco_changed_nets $before]
 puts $summary "nets routed again    [llength $changed]"
 eco_unroute $changed
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 report_slack $summary "repaired"
-eco_unroute_all
 
 # fill and detailed route
 filler_placement $::env(FILL_CELLS)

@@ -8,7 +8,8 @@ TOP_VARS := $(TOP_ORFS)/objects/asap7/sulmona_pfc/base/vars.tcl
 TOP_TECH := $(or $(TECH_DIR),build/tech)
 TOP_SDC ?= constraints/sulmona_pfc.func.sdc
 TOP_THREADS ?= 4
-TOP_STAGES := 2_floorplan 3_pdn 4_scan 5_gpl 6_stitch 7_dpl 8_cts 9_grt 9_hold_fast 9_hold_slow 10_drt 10_eco
+TOP_STAGES := 2_floorplan 3_pdn 4_scan 5_gpl 6_stitch 7_dpl 8_cts 9_grt 9_hold_fast 9_hold_slow 10_drt 10_eco_fast \
+  10_eco_slow
 
 ifeq ($(origin TOP_RTL), undefined)
   ifneq ($(wildcard designs/sulmona_pfc.json),)
@@ -167,18 +168,26 @@ $(eval $(call top_stage,9_hold_slow,$(TOP)/9_hold_fast.odb,flow/sulmona_pfc/hold
   $(TOP)/vars_slow.tcl,ORFS_VARS=$(CURDIR)/$(TOP)/vars_slow.tcl STAGE_CORNERS="slow" STAGE_CLOCK_TREE=1,1h))
 $(eval $(call top_stage,10_drt,$(TOP)/9_hold_slow.odb,flow/sulmona_pfc/partition_views.tcl,\
   STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1,4h))
-$(eval $(call top_stage,10_eco,$(TOP)/10_drt.odb,flow/sulmona_pfc/partition_views.tcl flow/common/eco.tcl,\
-  STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1,3h))
+# The post-route ECO, one corner a session like the hold stages: hold at the
+# fast corner, then slew, setup and hold at the slow one.
+$(eval $(call top_stage,10_eco_fast,$(TOP)/10_drt.odb,flow/sulmona_pfc/eco_corner.tcl flow/sulmona_pfc/partition_views.tcl \
+  flow/common/eco.tcl $(TOP)/vars_fast.tcl,ORFS_VARS=$(CURDIR)/$(TOP)/vars_fast.tcl STAGE_CORNERS="fast" STAGE_CLOCK_TREE=1,2h))
+$(eval $(call top_stage,10_eco_slow,$(TOP)/10_eco_fast.odb,flow/sulmona_pfc/eco_corner.tcl flow/sulmona_pfc/partition_views.tcl \
+  flow/common/eco.tcl $(TOP)/vars_slow.tcl,ORFS_VARS=$(CURDIR)/$(TOP)/vars_slow.tcl STAGE_CORNERS="slow" STAGE_CLOCK_TREE=1,2h))
+
+# The final stage reads the routed database that TOP_FINAL_FROM names:
+# 10_drt, or 10_eco_slow after both ECO stages.
+TOP_FINAL_FROM ?= 10_drt
 
 # final database, DEF, netlist and parasitics
-$(TOP)/stamps/final: flow/sulmona_pfc/11_final.tcl flow/sulmona_pfc/partition_views.tcl $(TOP)/10_drt.odb \
+$(TOP)/stamps/final: flow/sulmona_pfc/11_final.tcl flow/sulmona_pfc/partition_views.tcl $(TOP)/$(TOP_FINAL_FROM).odb \
     $(TOP_COMMON) content-check
 	@flow/common/stamp.sh $@ $(filter-out content-check,$^)
 
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef &: $(TOP)/stamps/final
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_STAGE_ENV) STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1 \
-	  STAGE_IN=$(CURDIR)/$(TOP)/10_drt.odb STAGE_OUT=$(CURDIR)/$(TOP)/final.odb \
+	  STAGE_IN=$(CURDIR)/$(TOP)/$(TOP_FINAL_FROM).odb STAGE_OUT=$(CURDIR)/$(TOP)/final.odb \
 	  /usr/bin/time -f "11_final %e s, %M kB" -o $(TOP)/logs/11_final.time \
 	  timeout 1h openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/sulmona_pfc/11_final.tcl \
 	  > $(TOP)/logs/11_final.log 2>&1 || { tail -20 $(TOP)/logs/11_final.log; exit 1; }
