@@ -661,6 +661,85 @@ foreach branch $branches {
     [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]]
 }
 
+# read-data select registers
+# The read data runs from the three bank select registers (rd_bank_q)
+# through the bank mux, whose selects fan out to the four channel mouths,
+# into the 256 read-data registers.
+# Extracted, the select registers were clocked 67 ps after the read-data
+# registers (316 against 249 ps at SS, run pfc_port-23), and that skew was
+# most of the partition's worst setup miss. So the select registers get a
+# buffer of their own beside them, fed from the tree one level higher a
+# round, until they arrive at least 20 ps before the read-data registers'
+# mean at the slow corner. Setup into the select registers and hold out of
+# them are left to the repairs below.
+set select_iterms {}
+set capture_iterms {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set clk [$inst findITerm CLK]
+  if {$clk eq "NULL"} {
+    continue
+  }
+  if {[string match {u_buffer_banks.rd_bank_q*} $name]} {
+    lappend select_iterms $clk
+  } elseif {[string match {u_buffer_banks.rd_data*} $name]} {
+    lappend capture_iterms $clk
+  }
+}
+if {[llength $select_iterms] != 3 || [llength $capture_iterms] != 256} {
+  puts "Error: [llength $select_iterms] read select and [llength $capture_iterms] read-data registers, not 3 and 256"
+  exit 1
+}
+estimate_parasitics -placement
+set capture_mean [group_arrival $capture_iterms]
+set select_before [group_arrival $select_iterms]
+set leaf_net [[lindex $select_iterms 0] getNet]
+set leaf_driver [[$leaf_net getFirstOutput] getInst]
+set start_net [[$leaf_driver findITerm A] getNet]
+if {$start_net eq "NULL" || [$start_net getSigType] ne "CLOCK"} {
+  puts "Error: the read select registers' leaf buffer [$leaf_driver getName] has no clock input net"
+  exit 1
+}
+set sum_x 0
+set sum_y 0
+foreach iterm $select_iterms {
+  lassign [[$iterm getInst] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set select_buffer [odb::dbInst_create $block $group_master select_clock_buffer]
+set select_net [odb::dbNet_create $block select_clock_net]
+$select_net setSigType CLOCK
+[$select_buffer findITerm Y] connect $select_net
+foreach iterm $select_iterms {
+  $iterm connect $select_net
+}
+[$select_buffer findITerm A] connect $start_net
+$select_buffer setLocation [expr {$sum_x / [llength $select_iterms]}] [expr {$sum_y / [llength $select_iterms]}]
+$select_buffer setPlacementStatus PLACED
+legalize
+set select_levels 0
+for {set walk 0} {$walk < 8} {incr walk} {
+  estimate_parasitics -placement
+  if {[group_arrival $select_iterms] <= $capture_mean - 20.0} {
+    break
+  }
+  set driver [[[$select_buffer findITerm A] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $region_roots_by_name [[$driver getInst] getName]]} {
+    break
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {$parent eq "NULL" || [$parent getSigType] ne "CLOCK" || [$parent getFirstOutput] eq "NULL"} {
+    break
+  }
+  [$select_buffer findITerm A] disconnect
+  [$select_buffer findITerm A] connect $parent
+  incr select_levels
+}
+estimate_parasitics -placement
+puts $summary [format "read select registers: %.1f ps at slow before, %.1f ps after (%d levels up), read-data registers' mean %.1f ps" \
+  $select_before [group_arrival $select_iterms] $select_levels $capture_mean]
+
 # long clock nets
 # The tree's upper levels, the SRAM branch and the north feed cross the macro
 # tiers, and a net that crosses a tier is routed around the macros' M4
