@@ -349,6 +349,66 @@ foreach net [$block getNets] {
 puts $summary "leaf repeaters       $leaf_repeaters"
 estimate_parasitics -placement
 
+# leaf slew
+# Sign-off holds every register clock pin to 60 ps of slew at TT, and two
+# register-pipe leaves of sulmona_pfc-12 came to 64.3 ps extracted. The
+# driver of each leaf net whose register clock pins read more than 60 ps at
+# SS on the estimate goes up one size a round, three rounds at most, ahead
+# of the balance below, which then counts the faster leaves.
+set leaf_ladder {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+proc leaf_sink_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
+    if {[get_property $pin direction] ne "input" || ![string match */CLK [get_full_name $pin]]} {
+      continue
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+set leaf_upsized 0
+set leaf_worst 0.0
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set swapped 0
+  set leaf_worst 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [lsearch -exact $trunk_net_names [$net getName]] >= 0} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set slew [leaf_sink_slew $net]
+    set leaf_worst [expr {max($leaf_worst, $slew)}]
+    if {$slew <= 60.0} {
+      continue
+    }
+    set inst [$driver getInst]
+    set at [lsearch -exact $leaf_ladder [lindex [split [[$inst getMaster] getName] _] 0]]
+    if {$at < 0 || $at == [llength $leaf_ladder] - 1} {
+      puts $summary [format "leaf %s: %.1f ps at its registers, driver %s not sized up" \
+        [$net getName] $slew [[$inst getMaster] getName]]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $leaf_ladder [expr {$at + 1}]]_ASAP7_75t_$clock_tag]
+    incr swapped
+  }
+  if {$round == 0 && $leaf_worst < 1.0} {
+    puts "Error: the worst leaf slew reads [format %g $leaf_worst]; the timer's unit is not ps"
+    exit 1
+  }
+  incr leaf_upsized $swapped
+  if {$swapped == 0} {
+    break
+  }
+  detailed_placement
+}
+estimate_parasitics -placement
+puts $summary [format "leaf drivers sized up %d; worst register clock slew at slow %.1f ps before the last round" \
+  $leaf_upsized $leaf_worst]
+
 # register arrivals by clock, ps, without the partitions, by pin name
 # without escapes, since the database and the timer escape differently
 proc register_arrivals {clock corner} {
