@@ -143,9 +143,9 @@ run records give the figures and causes in full.
   the MAC receive inputs and, in shift mode, -456.6 ps on the register
   bridge, which the top's sign-off does not list. The difference has not
   been traced.
-- CI takes about 40 minutes from a fresh clone against the 20-minute aim.
-  The partition's bench now runs beside the top's (commit `57becf2`); not
-  yet timed from a fresh clone.
+- CI takes 50 minutes from a fresh clone (commit `75fced0`, with the
+  partition's flow running beside it) against the 20-minute aim; the top's
+  mutant run alone takes 48 minutes of it at `-j 7`.
 
 ## Running it
 
@@ -163,10 +163,14 @@ RTL and pin plan, `signoff run --early` on both levels and the floorplan
 check (which reads the partition through legalization). It ends with a
 line `N passed, N failed`.
 
-A run of `.ci/run` from a fresh clone of commit `54b9904`, with an empty
-HOME, passed 8 of 8 in 40 minutes, over the 20-minute aim. No later commit
-has been timed from a fresh clone. The earlier fresh-clone runs are in the
-record of run `bench-02`.
+A run of `.ci/run` from a fresh clone of commit `75fced0`, with an empty
+HOME, passed 8 of 8 in 50 minutes (3,001 s), over the 20-minute aim. The
+partition's flow ran beside it on 8 threads, so the machine was not quiet.
+The top's signoff run (`bench_top`, 2,877 s) set the length: in it the
+mutants took 2,875 s, the bench 948 s and coverage 963 s, side by side at
+`-j 7`; the partition's bench took 917 s beside it. The earlier fresh-clone
+runs (40 minutes for commit `54b9904`) are in the record of run
+`bench-02`.
 
 ### Sign-off
 
