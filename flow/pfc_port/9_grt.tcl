@@ -27,32 +27,11 @@ foreach net [$block getNets] {
 # run pfc_port-21, both routed alike otherwise, the estimate after routing
 # read -118.8 ps of setup (TNS -23,470 ps) with it and -508.4 ps
 # (TNS -387,206 ps) without; M2 and M3 have about 30 ohm/um, M4 and M5 18.
-#
-# M2 is held back further here than in the other routes. Extracted, the
-# detailed router's M2 came to three quarters of the global route's and its
-# M4 to a sixth more (M2 +33.6%, M4 -15.9% of capacitance at global route
-# against extraction, run checks-07 on pfc_port-23), since pin access in the
-# rows takes M2 tracks that the global router counts as free. Holding back
-# 0.48 of M2 instead of 0.30 leaves the layer assignment three quarters of
-# the M2 capacity that it had, (1 - 0.48) / (1 - 0.30) = 0.74. Should that
-# route end with overflow, the stage says so and routes again with 0.30.
+global_route -verbose -congestion_iterations 40 -resistance_aware \
+  -congestion_report_file $reports/grt_congestion.rpt
+
 set summary [open $reports/grt_summary.txt w]
 fconfigure $summary -buffering line
-set_global_routing_layer_adjustment M2 0.48
-if {[catch {global_route -verbose -congestion_iterations 40 -resistance_aware \
-              -congestion_report_file $reports/grt_congestion.rpt} message]} {
-  if {![string match "*finished with congestion*" $message]} {
-    puts "Error: global route: $message"
-    exit 1
-  }
-  puts "Warning: global route with M2 at 0.48 overflowed, routed again with 0.30: $message"
-  puts $summary "M2 adjustment        0.48 overflowed ($message), routed with 0.30"
-  set_route_adjustments
-  global_route -verbose -congestion_iterations 40 -resistance_aware \
-    -congestion_report_file $reports/grt_congestion.rpt
-} else {
-  puts $summary "M2 adjustment        0.48"
-}
 estimate_parasitics -global_routing
 report_slack $summary "routed"
 
