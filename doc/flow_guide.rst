@@ -213,12 +213,17 @@ for the global route and 2,916 s (13.5 GB) for the detailed route.
      - ``9_hold_slow.odb``
      - Fill and decap, detailed route, a stop on any antenna violation.
      - 1,840 s, 12.9 GB
-   * - 10_eco
-     - ``10_drt.odb``
-     - As in the partition.
+   * - 10_eco_fast
+     - ``10_drt.odb``, fast view alone
+     - Extraction, hold repair at FF, the new cells legalized with every
+       other cell locked, the changed nets routed again.
+     - never run
+   * - 10_eco_slow
+     - ``10_eco_fast.odb``, slow view alone
+     - The same at SS, with slew and setup repair before the hold repair.
      - never run
    * - final
-     - ``10_drt.odb``
+     - ``10_drt.odb``, or ``10_eco_slow.odb`` with ``TOP_FINAL_FROM``
      - Final database, DEF, netlist, SPEF, extracted insertion per corner.
      - 119 s, 3.4 GB
    * - gds
@@ -231,8 +236,8 @@ for the global route and 2,916 s (13.5 GB) for the detailed route.
      - not recorded
 
 The recorded stages of sulmona_pfc-10 add up to about 90 minutes. The top's
-final stage always reads ``10_drt.odb``. It has no counterpart of
-``PORT_FINAL_FROM``.
+final stage reads ``10_drt.odb`` unless ``TOP_FINAL_FROM`` names
+``10_eco_slow``, after the two ECO stages.
 
 Running and restarting
 ----------------------
@@ -386,11 +391,22 @@ run is named.
        pin, delay stages for groups more than 30 ps early.
      - Runs pfc_port-13, -17 and -21. Port skew 75 ps with 2 of 780
        registers over in the sign-off of pfc_port-22.
+   * - 8_cts
+     - The three read-bank select registers (``rd_bank_q``) on a clock
+       buffer of their own, fed from one tree level higher a round until
+       they lead the 256 read-data registers' mean by 20 ps at SS.
+     - Run pfc_port-23, whose worst path lost 67 ps to their lag at
+       extraction. At the tree stage of pfc_port-24 they moved from
+       280.5 ps to 249.2 ps against the read-data registers' 270.0 ps,
+       one level up.
    * - 9_grt
      - Layer adjustments M2 0.30, M3 0.20, M4 0.15 and M5 0.15 for routing
        only. Clock rules taken off before routing. 40 rip-up rounds.
      - Runs pfc_port-11 (stopped after 85 minutes of restarts), pfc_port-19
-       and -20 (24 rounds needed).
+       and -20 (24 rounds needed). Holding back 0.48 of M2, to bring the
+       global route's M2 and M4 nearer the detailed router's (checks-07:
+       M2 +33.6%, M4 -15.9%), left 9 overflows after 40 rounds and
+       62 minutes on pfc_port-24's tree database, so 0.30 stands.
    * - 9_grt
      - Resistance-aware layer assignment.
      - A route of pfc_port-21's tree database read -118.8 ps against
@@ -404,10 +420,14 @@ run is named.
      - Run pfc_port-20 (M5 vias inside the macro edges). The router still
        placed such vias in pfc_port-21 and left one marker in pfc_port-22.
    * - 10_eco
-     - The repair runs on the extraction, and all wires are taken off and
-       routed again in detail.
-     - Run pfc_port-18 (1.6 million violations with the untouched wires
-       kept) and pfc_port-20 (stopped when memory ran out).
+     - The repair runs on the extraction. Every cell that the repair leaves
+       as it was is locked while the new and resized cells are legalized,
+       and only the nets whose pins changed or moved lose their wires and
+       are routed again.
+     - Run pfc_port-18 (1.6 million violations when legalization moved
+       untouched cells under the kept wires) and the ECO of pfc_port-22
+       (a re-route of every net stopped at 2,833 markers after
+       70 minutes).
    * - final
      - The abstract's M6 supply straps are given in 5.4 um pieces.
      - The IR probe of run sulmona_pfc-10. The analysis feeds a block at
@@ -450,6 +470,14 @@ run is named.
        trunk, and its sign-off (a 141 ps clock slew at TT on a leaf net).
        At the tree stage of run sulmona_pfc-11 the partitions' clock pins
        lay within 22.5 ps of each other at slow.
+   * - 8_cts
+     - The driver of each leaf net whose register clock pins read over
+       60 ps at SS on the estimate goes up one size a round, three rounds
+       at most, before the balance.
+     - Sign-off of sulmona_pfc-12 (two register-pipe leaves at 64.3 ps at
+       TT). On a trial top built on pfc_port-24's clock-tree views it sized
+       up five leaf drivers, and two leaves that already had a BUFx16f
+       stayed at 67.0 and 73.5 ps at SS on the estimate.
    * - 8_cts
      - Branches balanced to the partitions' mean register insertion, read
        from the file beside each view.
