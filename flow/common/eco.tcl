@@ -19,6 +19,14 @@ proc eco_extract {spef} {
   }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  eco_read_parasitics $spef
+}
+
+# The extraction, read again over a fresh placement estimate. Any edit of
+# the database after an estimate (the fill's removal, for one) leaves nets
+# marked invalid, and the resizer then refuses to start (EST-0104, ECO of
+# pfc_port-24), so this runs again right before the repair.
+proc eco_read_parasitics {spef} {
   # The nets that the repair adds or changes take the placement estimate.
   # Over the extraction alone the timer gave them wire-load models (EST-0027)
   # and the repair saw them with almost no wire (ECO of run pfc_port-22).

@@ -26,6 +26,7 @@ foreach corner $corners {
 set before [eco_snapshot]
 remove_fillers
 global_route -start_incremental
+eco_read_parasitics $out/10_eco_in.spef
 
 # boundary registers
 # Sign-off holds the registers on port paths within 58.8 ps of the mean

@@ -39,6 +39,7 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 >> $pa
 set before [eco_snapshot]
 remove_fillers
 global_route -start_incremental
+eco_read_parasitics $out/10_eco_${corners}_in.spef
 set_placement_padding -global -left 1 -right 1
 if {$corners eq "slow"} {
   repair_design -max_wire_length $max_wire_length
