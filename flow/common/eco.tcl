@@ -136,11 +136,30 @@ proc eco_unroute {names} {
   puts "ECO: wires taken off $cleared nets"
 }
 
-# The nets named in router errors such as DRT-1231 (a pin without access)
-proc eco_error_nets {message} {
+# The nets in a router error such as DRT-1231 (a pin without access point),
+# named directly or through the pin, from the error and the router's log
+proc eco_error_nets {message log} {
+  set text $message
+  if {[file exists $log]} {
+    set handle [open $log]
+    append text "\n" [read $handle]
+    close $handle
+  }
+  set block [ord::get_db_block]
   set names {}
-  foreach {all name} [regexp -all -inline {[Nn]et ([^ ,]+)} $message] {
+  foreach {all name} [regexp -all -inline {[Nn]et ([^ ,]+)} $text] {
     lappend names [string trim $name "'\""]
+  }
+  foreach {all pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$cut + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend names [[$iterm getNet] getName]
+    }
   }
   return [lsort -unique $names]
 }
@@ -151,16 +170,16 @@ proc eco_error_nets {message} {
 proc eco_detailed_route {reports summary {name eco}} {
   set options [list -output_drc $reports/${name}_drt_violations.rpt -drc_report_iter_step 10 \
     -droute_end_iter 64 -verbose 1 -save_guide_updates]
-  if {[catch {detailed_route {*}$options} message]} {
-    set nets [eco_error_nets $message]
+  set log $reports/${name}_drt.log
+  for {set attempt 1} {[catch {tee -file $log [list detailed_route {*}$options]} message]} {incr attempt} {
+    set nets [eco_error_nets $message $log]
     puts "ECO: detailed route stopped: $message"
-    if {![llength $nets]} {
-      puts "Error: the router stopped on no net that could be routed again"
+    if {![llength $nets] || $attempt == 3} {
+      puts "Error: the router stopped ($message) on no net that could be routed again, or three times"
       exit 1
     }
     puts $summary "router stopped on    [llength $nets] nets, routed again"
     eco_unroute $nets
-    detailed_route {*}$options
   }
   set violations 0
   if {[file exists $reports/${name}_drt_violations.rpt]} {

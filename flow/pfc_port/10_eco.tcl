@@ -180,7 +180,10 @@ set_placement_padding -global -left 1 -right 1
 # clock-tree stage), and padding is not kept in the database.
 set_placement_padding -instances [get_cells sram_clock_buffer_*] -left 0 -right 0
 repair_design -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $setup_margin(drt)
+# Removing a buffer merges the global routes of its two nets, and on the
+# routed database that stopped the repair with GRT-0703 (ECO of
+# pfc_port-24), so the repair keeps every buffer.
+repair_timing -setup -setup_margin $setup_margin(drt) -skip_buffer_removal
 set hold_before [hold_buffer_count]
 repair_hold $hold_margin
 puts $summary "hold buffers         [expr {[hold_buffer_count] - $hold_before}]"

@@ -43,7 +43,9 @@ eco_read_parasitics $out/10_eco_${corners}_in.spef
 set_placement_padding -global -left 1 -right 1
 if {$corners eq "slow"} {
   repair_design -max_wire_length $max_wire_length
-  repair_timing -setup -setup_margin $setup_margin(drt)
+    # Removing a buffer merges the global routes of its two nets, which
+  # stopped the partition's ECO with GRT-0703 (pfc_port-24).
+  repair_timing -setup -setup_margin $setup_margin(drt) -skip_buffer_removal
 }
 set hold_before [hold_buffer_count]
 repair_hold $hold_margin
