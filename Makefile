@@ -116,8 +116,12 @@ $(eval $(call port_stage,8_cts,$(PORT)/7_dpl.odb,,STAGE_CORNERS="slow fast"))
 $(eval $(call port_stage,9_grt,$(PORT)/8_cts.odb,,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
 $(eval $(call port_stage,10_drt,$(PORT)/9_grt.odb,,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
 $(eval $(call port_stage,10_eco,$(PORT)/10_drt.odb,flow/common/eco.tcl,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
-$(eval $(call port_stage,10_fix,$(PORT)/10_eco.odb,flow/common/eco.tcl,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1 \
-  FIX_MARKERS=eco_drt_violations.rpt))
+# The marker fix reads the ECO's database, or the detailed route's with
+# PORT_FIX_FROM=10_drt, and that stage's marker report.
+PORT_FIX_FROM ?= 10_eco
+PORT_FIX_MARKERS = $(if $(filter 10_drt,$(PORT_FIX_FROM)),drt_violations.rpt,eco_drt_violations.rpt)
+$(eval $(call port_stage,10_fix,$(PORT)/$(PORT_FIX_FROM).odb,flow/common/eco.tcl,STAGE_CORNERS="slow fast" \
+  STAGE_CLOCK_TREE=1 FIX_MARKERS=$(PORT_FIX_MARKERS)))
 
 # final database, DEF, netlist, parasitics and abstract
 # The abstract gives each M6 supply strap as 5.4 um pieces. The IR analysis
