@@ -28,9 +28,9 @@ PORT_ORFS := $(CURDIR)/$(PORT)/orfs
 PORT_RESULTS := $(PORT_ORFS)/results/asap7/pfc_port/base
 PORT_VARS := $(PORT_ORFS)/objects/asap7/pfc_port/base/vars.tcl
 PORT_SDC ?= constraints/pfc_port.func.sdc
-PORT_STAGES := 2_floorplan 3_pdn 4_scan 5_gpl 6_stitch 7_dpl 8_cts 9_grt 10_drt 10_eco 10_fix
+PORT_STAGES := 2_floorplan 3_pdn 4_scan 5_gpl 6_stitch 7_dpl 8_cts 9_grt 10_drt 10_eco
 # The final stage reads 10_drt.odb unless PORT_FINAL_FROM names 10_eco, the
-# post-route ECO, or 10_fix, the ECO's last router markers routed again.
+# post-route ECO.
 PORT_FINAL_FROM ?= 10_drt
 
 ifeq ($(origin PORT_RTL), undefined)
@@ -116,12 +116,6 @@ $(eval $(call port_stage,8_cts,$(PORT)/7_dpl.odb,,STAGE_CORNERS="slow fast"))
 $(eval $(call port_stage,9_grt,$(PORT)/8_cts.odb,,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
 $(eval $(call port_stage,10_drt,$(PORT)/9_grt.odb,,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
 $(eval $(call port_stage,10_eco,$(PORT)/10_drt.odb,flow/common/eco.tcl,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
-# The marker fix reads the ECO's database, or the detailed route's with
-# PORT_FIX_FROM=10_drt, and that stage's marker report.
-PORT_FIX_FROM ?= 10_eco
-PORT_FIX_MARKERS = $(if $(filter 10_drt,$(PORT_FIX_FROM)),drt_violations.rpt,eco_drt_violations.rpt)
-$(eval $(call port_stage,10_fix,$(PORT)/$(PORT_FIX_FROM).odb,flow/common/eco.tcl,STAGE_CORNERS="slow fast" \
-  STAGE_CLOCK_TREE=1 FIX_MARKERS=$(PORT_FIX_MARKERS)))
 
 # final database, DEF, netlist, parasitics and abstract
 # The abstract gives each M6 supply strap as 5.4 um pieces. The IR analysis
