@@ -549,7 +549,13 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        a full route rather than one that does not converge. Without the ECO,
        pfc_port-23 reads -169.5 ps at slow on its extraction, through
        unresized placement buffers. The top's repairs run under a guard
-       (commit ``533a50e``).
+       (commit ``533a50e``). In run pfc_port-24 the ECO legalizes with every untouched cell
+       locked and routes only the changed nets again. Its repair ran
+       through on the extraction (-167.4 to -48.8 ps, 158 hold buffers,
+       235 slew repairs) after two tool stops were gone round (EST-0104,
+       GRT-0703), but its detailed route rose to 2.48 million violations
+       in its first pass and was stopped; the cause is not traced (run
+       record pfc_port-24).
    * - C24
      - The partition's region feeds took 17 delay stages in run
        pfc_port-22 (nine on the north band's feed, five on the north
