@@ -115,7 +115,19 @@ $(eval $(call port_stage,7_dpl,$(PORT)/6_stitch.odb,flow/common/scan_enable.tcl)
 $(eval $(call port_stage,8_cts,$(PORT)/7_dpl.odb,,STAGE_CORNERS="slow fast"))
 $(eval $(call port_stage,9_grt,$(PORT)/8_cts.odb,,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
 $(eval $(call port_stage,10_drt,$(PORT)/9_grt.odb,,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
-$(eval $(call port_stage,10_eco,$(PORT)/10_drt.odb,flow/common/eco.tcl,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
+# The ECO reads the routed database's extraction, written in a session of
+# its own, since the extraction drops the router's patches from the
+# database that it runs on (see flow/common/extract.tcl).
+$(PORT)/stamps/10_eco_in: flow/common/extract.tcl $(PORT)/10_drt.odb $(PORT_COMMON) content-check
+	@flow/common/stamp.sh $@ $(filter-out content-check,$^)
+
+$(PORT)/10_eco_in.spef: $(PORT)/stamps/10_eco_in
+	$(PORT_STAGE_ENV) STAGE_IN=$(CURDIR)/$(PORT)/10_drt.odb STAGE_SPEF_OUT=$(CURDIR)/$@ \
+	  timeout 1h openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/common/extract.tcl \
+	  > $(PORT)/logs/10_eco_in.log 2>&1 || { tail -20 $(PORT)/logs/10_eco_in.log; exit 1; }
+
+$(eval $(call port_stage,10_eco,$(PORT)/10_drt.odb,flow/common/eco.tcl $(PORT)/10_eco_in.spef,\
+  STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1 STAGE_SPEF=$(CURDIR)/$(PORT)/10_eco_in.spef))
 
 # final database, DEF, netlist, parasitics and abstract
 # The abstract gives each M6 supply strap as 5.4 um pieces. The IR analysis

@@ -1,7 +1,7 @@
 # Post-route ECO on a routed database, sourced by the ECO stage of each level
 #
-# One round: extract the routed wires, repair slew, setup and hold against
-# the extraction, legalize the new and resized cells with every other cell
+# One round: read the extraction of the routed wires, repair slew, setup and
+# hold against it, legalize the new and resized cells with every other cell
 # held in place, take the wires off the nets whose pins changed or moved,
 # route those nets again globally and in detail with every other wire kept,
 # and fill. Legalizing with nothing held had moved cells under the kept
@@ -12,20 +12,11 @@
 # extraction's; the repair's own nets carry the resizer's estimate until the
 # final stage extracts the result again.
 
-proc eco_extract {spef} {
-  if {![info exists ::eco_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_corner_defined 1
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  eco_read_parasitics $spef
-}
-
-# The extraction, read again over a fresh placement estimate. Any edit of
-# the database after an estimate (the fill's removal, for one) leaves nets
-# marked invalid, and the resizer then refuses to start (EST-0104, ECO of
-# pfc_port-24), so this runs again right before the repair.
+# The extraction (written by extract.tcl in a session of its own), read over
+# a fresh placement estimate. Any edit of the database after an estimate
+# (the fill's removal, for one) leaves nets marked invalid, and the resizer
+# then refuses to start (EST-0104, ECO of pfc_port-24), so this runs again
+# right before the repair.
 proc eco_read_parasitics {spef} {
   # The nets that the repair adds or changes take the placement estimate.
   # Over the extraction alone the timer gave them wire-load models (EST-0027)

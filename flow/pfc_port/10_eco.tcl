@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 set summary [open $reports/eco_summary.txt w]
 fconfigure $summary -buffering line
 
-eco_extract $out/10_eco_in.spef
+eco_read_parasitics $::env(STAGE_SPEF)
 report_slack $summary "routed"
 set paths $reports/eco_paths_before.rpt
 close [open $paths w]
@@ -26,7 +26,7 @@ foreach corner $corners {
 set before [eco_snapshot]
 remove_fillers
 global_route -start_incremental
-eco_read_parasitics $out/10_eco_in.spef
+eco_read_parasitics $::env(STAGE_SPEF)
 
 # boundary registers
 # Sign-off holds the registers on port paths within 58.8 ps of the mean

@@ -25,7 +25,7 @@ set_propagated_clock [all_clocks]
 set summary [open $reports/eco_${corners}_summary.txt w]
 fconfigure $summary -buffering line
 
-eco_extract $out/10_eco_${corners}_in.spef
+eco_read_parasitics $::env(STAGE_SPEF)
 report_slack $summary "routed"
 set paths $reports/eco_${corners}_paths_before.rpt
 close [open $paths w]
@@ -39,7 +39,7 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 >> $pa
 set before [eco_snapshot]
 remove_fillers
 global_route -start_incremental
-eco_read_parasitics $out/10_eco_${corners}_in.spef
+eco_read_parasitics $::env(STAGE_SPEF)
 set_placement_padding -global -left 1 -right 1
 if {$corners eq "slow"} {
   repair_design -max_wire_length $max_wire_length

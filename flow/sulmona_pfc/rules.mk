@@ -169,11 +169,28 @@ $(eval $(call top_stage,9_hold_slow,$(TOP)/9_hold_fast.odb,flow/sulmona_pfc/hold
 $(eval $(call top_stage,10_drt,$(TOP)/9_hold_slow.odb,flow/sulmona_pfc/partition_views.tcl,\
   STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1,4h))
 # The post-route ECO, one corner a session like the hold stages: hold at the
-# fast corner, then slew, setup and hold at the slow one.
+# fast corner, then slew, setup and hold at the slow one. Each reads the
+# extraction of its input, written in a session of its own, since the
+# extraction drops the router's patches from the database that it runs on
+# (see flow/common/extract.tcl).
+$(TOP)/stamps/10_eco_fast_in: flow/common/extract.tcl $(TOP)/10_drt.odb $(TOP_COMMON) content-check
+	@flow/common/stamp.sh $@ $(filter-out content-check,$^)
+$(TOP)/stamps/10_eco_slow_in: flow/common/extract.tcl $(TOP)/10_eco_fast.odb $(TOP_COMMON) content-check
+	@flow/common/stamp.sh $@ $(filter-out content-check,$^)
+$(TOP)/10_eco_fast_in.spef: $(TOP)/stamps/10_eco_fast_in
+	$(TOP_STAGE_ENV) STAGE_IN=$(CURDIR)/$(TOP)/10_drt.odb STAGE_SPEF_OUT=$(CURDIR)/$@ \
+	  timeout 1h openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/common/extract.tcl \
+	  > $(TOP)/logs/10_eco_fast_in.log 2>&1 || { tail -20 $(TOP)/logs/10_eco_fast_in.log; exit 1; }
+$(TOP)/10_eco_slow_in.spef: $(TOP)/stamps/10_eco_slow_in
+	$(TOP_STAGE_ENV) STAGE_IN=$(CURDIR)/$(TOP)/10_eco_fast.odb STAGE_SPEF_OUT=$(CURDIR)/$@ \
+	  timeout 1h openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/common/extract.tcl \
+	  > $(TOP)/logs/10_eco_slow_in.log 2>&1 || { tail -20 $(TOP)/logs/10_eco_slow_in.log; exit 1; }
 $(eval $(call top_stage,10_eco_fast,$(TOP)/10_drt.odb,flow/sulmona_pfc/eco_corner.tcl flow/sulmona_pfc/partition_views.tcl \
-  flow/common/eco.tcl $(TOP)/vars_fast.tcl,ORFS_VARS=$(CURDIR)/$(TOP)/vars_fast.tcl STAGE_CORNERS="fast" STAGE_CLOCK_TREE=1,2h))
+  flow/common/eco.tcl $(TOP)/vars_fast.tcl $(TOP)/10_eco_fast_in.spef,ORFS_VARS=$(CURDIR)/$(TOP)/vars_fast.tcl \
+  STAGE_CORNERS="fast" STAGE_CLOCK_TREE=1 STAGE_SPEF=$(CURDIR)/$(TOP)/10_eco_fast_in.spef,2h))
 $(eval $(call top_stage,10_eco_slow,$(TOP)/10_eco_fast.odb,flow/sulmona_pfc/eco_corner.tcl flow/sulmona_pfc/partition_views.tcl \
-  flow/common/eco.tcl $(TOP)/vars_slow.tcl,ORFS_VARS=$(CURDIR)/$(TOP)/vars_slow.tcl STAGE_CORNERS="slow" STAGE_CLOCK_TREE=1,2h))
+  flow/common/eco.tcl $(TOP)/vars_slow.tcl $(TOP)/10_eco_slow_in.spef,ORFS_VARS=$(CURDIR)/$(TOP)/vars_slow.tcl \
+  STAGE_CORNERS="slow" STAGE_CLOCK_TREE=1 STAGE_SPEF=$(CURDIR)/$(TOP)/10_eco_slow_in.spef,2h))
 
 # The final stage reads the routed database that TOP_FINAL_FROM names:
 # 10_drt, or 10_eco_slow after both ECO stages.
