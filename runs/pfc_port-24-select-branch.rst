@@ -109,9 +109,19 @@ later) on this layout:
    around 200 resized buffers left every other net's guides as they were;
    routing after the fill was removed and placed again read none on its
    first 10%. The ECO's violations began in the router's third tenth, so
-   the probes did not reach that part of the die, and the cause is not yet
-   traced. The database before the ECO's detailed route was kept for that
-   (not committed).
+   the probes did not reach that part of the die.
+
+   The database that the ECO had written just before its detailed route
+   (kept outside the repository) was then checked by the router's own
+   checker (``drt::check_drc``) without routing: it already held over
+   80,000 markers, 10,000 of each kind at the report's cap (short, min
+   area, rect only, metal spacing, end-of-line spacing and keep-out,
+   enclosure, corner spacing) on the kept wires of ordinary nets and on
+   VDD and VSS. The ECO had extracted its own input, and the extraction
+   drops the detailed router's patches from the database that it runs on
+   (the final stage writes its database before extracting for the same
+   reason). The ECO now reads a SPEF written by an extraction in a session
+   of its own (``flow/common/extract.tcl``).
 
 Router markers at g_bank[2].u_low
 ---------------------------------
