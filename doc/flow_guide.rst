@@ -95,10 +95,11 @@ synthesis time is taken from run pfc_port-19.
      - 2,557 s on 14 threads
      - not reached
    * - 10_eco
-     - ``10_drt.odb``
-     - Extraction, delay stages for early boundary groups, repair against
-       the extraction, then all nets routed again.
-     - not recorded, no completed run
+     - ``10_drt.odb``, its SPEF from ``extract.tcl`` (``10_eco_in.spef``)
+     - Delay stages for early boundary groups, repair against the
+       extraction, the new cells legalized with every other cell locked,
+       the changed nets routed again.
+     - ECO of pfc_port-24, see its record
      - not reached
    * - final
      - ``10_drt.odb``, or ``10_eco.odb`` with ``PORT_FINAL_FROM``
@@ -420,14 +421,17 @@ run is named.
      - Run pfc_port-20 (M5 vias inside the macro edges). The router still
        placed such vias in pfc_port-21 and left one marker in pfc_port-22.
    * - 10_eco
-     - The repair runs on the extraction. Every cell that the repair leaves
-       as it was is locked while the new and resized cells are legalized,
-       and only the nets whose pins changed or moved lose their wires and
-       are routed again.
-     - Run pfc_port-18 (1.6 million violations when legalization moved
-       untouched cells under the kept wires) and the ECO of pfc_port-22
-       (a re-route of every net stopped at 2,833 markers after
-       70 minutes).
+     - The repair runs on an extraction written in a session of its own.
+       Every cell that the repair leaves as it was is locked while the new
+       and resized cells are legalized, and only the nets whose pins
+       changed or moved lose their wires and are routed again. The repair
+       keeps every buffer.
+     - The ECO of pfc_port-22 (a re-route of every net stopped at 2,833
+       markers after 70 minutes) and the three ECO tries of pfc_port-24
+       (EST-0104; GRT-0703 on a buffer removal; 2.48 million markers from
+       the router's patches that its own extraction had dropped). Run
+       pfc_port-18's 1.6 million violations with the untouched wires kept
+       came from an ECO that also extracted its own input.
    * - final
      - The abstract's M6 supply straps are given in 5.4 um pieces.
      - The IR probe of run sulmona_pfc-10. The analysis feeds a block at
@@ -577,6 +581,23 @@ Tool limits
        models (EST-0027).
      - The ECO estimates placement parasitics before it reads the SPEF.
      - ECO of pfc_port-22
+   * - ``extract_parasitics`` drops the detailed router's patches from the
+       database that it runs on.
+     - The final stage writes its database before it extracts, and each
+       ECO stage reads a SPEF that ``flow/common/extract.tcl`` writes in a
+       session of its own.
+     - ECO of pfc_port-24
+   * - On a routed database, removing a buffer merges the global routes of
+       its two nets and can find no segment at the buffer's pin
+       (GRT-0703).
+     - The ECO's ``repair_timing`` keeps every buffer
+       (``-skip_buffer_removal``).
+     - ECO of pfc_port-24
+   * - The resizer refuses to start while nets edited since the last
+       estimate are marked invalid (EST-0104).
+     - The ECO reads its parasitics again right before the repair, after
+       the fill is removed.
+     - ECO of pfc_port-24
    * - The global router counts M5 over a macro as free.
      - A V4 blockage inside each macro, which the detailed router does not
        always respect.
