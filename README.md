@@ -29,6 +29,15 @@ partition's latest sign-off run (`pfc_port-23`) ended SIGNOFF FAIL with 23
 checks passed, and the top's (`sulmona_pfc-12`) ended SIGNOFF FAIL with 25
 passed.
 
+Run `pfc_port-24` rebuilt the partition from synthesis with the read-bank
+select registers on a clock branch of their own, and is the first on which
+the ECO stage's repair ran through against the extraction (-167.4 ps to
+-48.8 ps, estimated for the new nets). Its record,
+[runs/pfc_port-24-select-branch.rst](runs/pfc_port-24-select-branch.rst),
+gives the stages, the three ECO tries and what each found. Until its
+sign-off has run, the table keeps the figures of `pfc_port-23`. The top has
+not been rebuilt on `pfc_port-24`.
+
 The partition's figures come from run `pfc_port-23` (flow of commit
 `2581433`, RTL frozen at `0eb6bd7`) and its sign-off. The top's come from
 run `sulmona_pfc-12` (flow of `8f182fc`, RTL with the fabric slice
