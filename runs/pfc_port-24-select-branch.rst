@@ -79,8 +79,8 @@ That is the repair that the ECO makes on the extraction.
 ECO on the routed database
 --------------------------
 
-Three tries of the ECO stage (flow of commits ``5d980c7``, ``1ed1a4b`` and
-later) on this layout:
+Four tries of the ECO stage on this layout, each with a fix of what stopped
+the one before:
 
 1. The repair stopped at once with ``EST-0104`` (inconsistent parasitics
    state): the fill's removal after the parasitics had been read left nets
@@ -137,3 +137,30 @@ out of the flow, and the final database comes from the detailed route.
 With pfc_port-23's reroute of the two marker nets alone, that is the second
 attempt at this marker that failed; the first was the V4 blockage itself
 (pfc_port-20), which moved the vias but did not stop them.
+
+4. With the extraction written in a session of its own (30 s on 14
+   threads), the repair gave the same figures as try 3 (it is
+   deterministic), the router stopped once on a pin without access point
+   and went on with that pin's three nets routed again, and the
+   incremental detailed route began from sound wires: 30,223 markers after
+   its first pass instead of millions, then 6,694, 5,211, 3,911, 3,626,
+   3,534 and 3,385 after each later pass, at 8 to 10 minutes a pass on 14
+   threads. It was stopped after the seventh pass, an hour in, as not
+   converging within the session, and no database was written. The
+   changed nets were 876 of 57,947; where the remaining markers lie was not
+   read, since the router writes its report every tenth pass.
+
+Final database
+--------------
+
+The final database, views and GDS of this run come from the detailed
+route (``PORT_FINAL_FROM=10_drt``). The final stage's own figures, one
+corner a session::
+
+  extracted    slow     setup WNS  -167.4  TNS  -11411.2  hold WNS    25.3
+  core_clk slow insertion delay: min  248.1 mean  285.6 max  308.3 ps, 7127 registers
+  extracted    fast     setup WNS    22.2  TNS       0.0  hold WNS    -7.6  TNS   -47.6
+  core_clk fast insertion delay: min  149.2 mean  196.0 max  224.5 ps, 7127 registers
+
+The pictures ``runs/pfc_port_units.png`` and ``runs/pfc_port_metals.png``
+are drawn from it by ``flow/common/render_units.py``.
