@@ -3,8 +3,10 @@ pfc_port-24: read-select clock branch, and the ECO on the routed database
 
 The partition rebuilt from synthesis in ``build/pfc_port`` on a new machine
 (RTL ``0eb6bd7``), with the read-bank select registers on a clock branch of
-their own (commit ``5d980c7`` and later; flow of this run named per stage
-below). Stages up to the global route on 8 threads, the detailed route on
+their own (commit ``25f81a4``). The stages up to the detailed route and the
+final stage ran the flow of commit ``ab94e32``; the ECO tries ran the
+flows of commits ``5d980c7``, ``9747a40``, ``c48eb0e`` and ``39205b4`` in
+turn. Stages up to the global route on 8 threads, the detailed route on
 14 with nothing else large beside it.
 
 Stage times
