@@ -4,13 +4,13 @@
 # hold against it, legalize the new and resized cells with every other cell
 # held in place, take the wires off the nets whose pins changed or moved,
 # route those nets again globally and in detail with every other wire kept,
-# and fill. Legalizing with nothing held had moved cells under the kept
-# wires, and routing the changed nets alone then stopped at 1.6 million
-# violations (run pfc_port-18); routing every net again instead took as
-# long as the first detailed route and had not converged after 70 minutes
-# (ECO of run pfc_port-22). Timing of the untouched nets is the
-# extraction's; the repair's own nets carry the resizer's estimate until the
-# final stage extracts the result again.
+# and fill. Routing every net again instead took as long as the first
+# detailed route and had not converged after 70 minutes (ECO of run
+# pfc_port-22). The millions of violations that earlier ECOs met with the
+# untouched wires kept (pfc_port-18, pfc_port-24) were the router's patches,
+# which the ECO's own extraction had dropped (see extract.tcl). Timing of
+# the untouched nets is the extraction's; the repair's own nets carry the
+# resizer's estimate until the final stage extracts the result again.
 
 # The extraction (written by extract.tcl in a session of its own), read over
 # a fresh placement estimate. Any edit of the database after an estimate
