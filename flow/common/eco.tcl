@@ -6,9 +6,10 @@
 # route those nets again globally and in detail with every other wire kept,
 # and fill. Routing every net again instead took as long as the first
 # detailed route and had not converged after 70 minutes (ECO of run
-# pfc_port-22). The millions of violations that earlier ECOs met with the
-# untouched wires kept (pfc_port-18, pfc_port-24) were the router's patches,
-# which the ECO's own extraction had dropped (see extract.tcl). Timing of
+# pfc_port-22). The 2.48 million violations that the ECO of pfc_port-24 met
+# with the untouched wires kept were the router's patches, which the ECO's
+# own extraction had dropped (see extract.tcl); the 1.6 million of
+# pfc_port-18 came from an ECO that also extracted its own input. Timing of
 # the untouched nets is the extraction's; the repair's own nets carry the
 # resizer's estimate until the final stage extracts the result again.
 
