@@ -25,7 +25,7 @@ drawn by `flow/common/render_units.py` from the final databases.
 ## Targets and measured results
 
 **The design is not signed off.** Neither level has given SIGNOFF PASS. The
-partition's latest sign-off run (`pfc_port-23`) ended SIGNOFF FAIL with 23
+partition's latest sign-off run (`pfc_port-24`) ended SIGNOFF FAIL with 24
 checks passed, and the top's (`sulmona_pfc-12`) ended SIGNOFF FAIL with 25
 passed.
 
@@ -34,12 +34,14 @@ select registers on a clock branch of their own, and is the first on which
 the ECO stage's repair ran through against the extraction (-167.4 ps to
 -48.8 ps, estimated for the new nets). Its record,
 [runs/pfc_port-24-select-branch.rst](runs/pfc_port-24-select-branch.rst),
-gives the stages, the three ECO tries and what each found. Until its
-sign-off has run, the table keeps the figures of `pfc_port-23`. The top has
-not been rebuilt on `pfc_port-24`.
+gives the stages, the four ECO tries and what each found; the ECO's
+detailed route did not converge within the session, so the final database
+comes from the detailed route. The top has not been rebuilt on
+`pfc_port-24`.
 
-The partition's figures come from run `pfc_port-23` (flow of commit
-`2581433`, RTL frozen at `0eb6bd7`) and its sign-off. The top's come from
+The partition's figures come from run `pfc_port-24` (flow of commit
+`ab94e32`, RTL frozen at `0eb6bd7`) and its sign-off
+([runs/pfc_port-24-signoff.rst](runs/pfc_port-24-signoff.rst)). The top's come from
 run `sulmona_pfc-12` (flow of `8f182fc`, RTL with the fabric slice
 `f053ae1`) and its sign-off run. The project's own checks
 come from runs `checks-06` and `checks-07`, the testbench figures from run
@@ -51,16 +53,16 @@ names its run.
 | Receive rate, slowest port | at least 108.7 Gb/s | 108.84 Gb/s | bench run `workload` on the RTL with the fabric slice (run `bench-03`) |
 | Transmit rate, slowest port | at least 108.7 Gb/s | 108.82 Gb/s | bench run `workload` on the RTL with the fabric slice (run `bench-03`) |
 | Pause request latency | at most 6 cycles | 6 cycles | bench run `pause` (run `bench-03`) |
-| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -169.5 ps (339 endpoints); top -16.0 ps (11 endpoints, a pause ready input), fabric outputs met | sign-off runs `pfc_port-23`, `sulmona_pfc-12` |
-| Hold at SS and FF | no negative slack | partition -9.0 ps at FF on 40 scan paths; top -15.1 ps at FF (101 endpoints in the schedulers), -2.1 ps at TT | sign-off runs `pfc_port-23`, `sulmona_pfc-12` |
+| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -167.4 ps (354 endpoints), outputs -31.0 ps; top -16.0 ps (11 endpoints, a pause ready input), fabric outputs met | sign-off runs `pfc_port-24`, `sulmona_pfc-12` |
+| Hold at SS and FF | no negative slack | partition -7.6 ps at FF on 12 paths into scan inputs; top -15.1 ps at FF (101 endpoints in the schedulers), -2.1 ps at TT | sign-off runs `pfc_port-24`, `sulmona_pfc-12` |
 | Static IR drop, top | 1.7% per rail | VDD 0.57% (3.92% in `sulmona_pfc-10`) | sign-off run `sulmona_pfc-12` |
 | Insertion delay | 595 ps core, 714 ps control | flat, extracted, SS: core_clk up to 765.7 ps, ctrl_clk 778.4 ps | `make check-clock` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
 | Skew per domain | at most 100 ps | flat, extracted, SS: core_clk 117.8 ps (trunk 27.9, partition 80.1), ctrl_clk 2.6 ps | `make check-clock` (run `checks-07`) |
-| Port register skew (partition) | 5% of the period, 58.8 ps | 42 ps at SS, 51 ps at FF, none of 777 registers over | sign-off run `pfc_port-23` |
+| Port register skew (partition) | 5% of the period, 58.8 ps | 37.5 ps at SS, 41.9 ps at TT, none of 777 registers over | sign-off run `pfc_port-24` |
 | SLVT share | at most 35% of instances | partition 5.5% of all placed cells (7.7% of logic cells), top 10.7% (20.7%) | `make check-slvt` on the final databases of `pfc_port-22` and `sulmona_pfc-10` (run `checks-06`) |
 | Partition starting utilization | 54% | 53.9% | `make check-util` on the scan database of `pfc_port-19` |
 | Channels between partitions | at most 12 um | 10 um | top floorplan, commit `af3f189` |
-| Static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition VDD 0.40%, VSS 0.37% | sign-off run `pfc_port-23` |
+| Static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition VDD 0.42%, VSS 0.38% | sign-off run `pfc_port-24` |
 | Scan | every chain shifts | 36 chains, all 62,714 flops, on the final netlists of both routed levels | `make check-scan`, run `checks-06` |
 | Global route against OpenRCX | within 5% | total capacitance +0.2% (partition), -3.5% (top); per layer up to +33.6% (M2, partition) and +83.8% (M5, top, small totals); path delay error up to 14.1% and 21.7%: fails | `make check-correlation` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
 | Stage margins hold after routing | every path | 237 partition and 5 top endpoints lose their margin (88 and 280 in `checks-06`) | `make check-margin` (run `checks-07`) |
@@ -99,11 +101,11 @@ stays at 512 cells.
 - The partition's clock tree: SLVT clock cells and region feeds counted
   once (design review C24) bring the registers' insertion to 281.7 ps mean
   with 49.9 ps of spread at the tree stage (410.3 and 104.1 ps before), and
-  the port registers' skew passes at sign-off at every corner (run
-  `pfc_port-23`).
-- At the partition's sign-off the IR drop, DRC, equivalence, crossings,
-  power, bench, gate simulation, mutants and coverage pass (run
-  `pfc_port-23`).
+  the port registers' skew passes at sign-off at every corner (runs
+  `pfc_port-23` and `pfc_port-24`).
+- At the partition's sign-off the IR drop, DRC, LVS, equivalence,
+  crossings, power, bench, gate simulation, mutants and coverage pass (run
+  `pfc_port-24`; LVS had one short in `pfc_port-23`).
 - The top's IR drop (run record `sulmona_pfc-10-ir`): each partition's
   current had entered the top's grid through one via column. With M8 and
   M9 filled and the abstract's supply straps in pieces, the sign-off run of
@@ -117,17 +119,20 @@ stays at 512 cells.
 Each of these misses stands in `signoff/pending` with its figure, and the
 run records give the figures and causes in full.
 
-- Partition setup (-169.5 ps), hold (-9.0 ps on scan paths), slew (428
-  pins) and one output (-59 ps), run `pfc_port-23`. The worst path loses
-  67 ps to skew between its launching and capturing registers and passes
-  placement-stage buffers that nothing resized. The ECO on the routed
-  database is the fix; its repair works (-121.1 to -59.4 ps estimated on
-  `pfc_port-22`), but its full re-route of every net takes as long as a
-  detailed route (about an hour with the machine to itself) and has not
-  completed on this layout (C23).
-- Partition routing and LVS: five router markers and one short at two
-  read-data pins of one macro, which routing those nets again did not
-  clear (run `pfc_port-23`).
+- Partition setup (-167.4 ps), hold (-7.6 ps into scan inputs), slew
+  (490 pins) and three outputs (-31.0 ps), run `pfc_port-24`. The read
+  select registers' own clock branch cut the worst path's skew from 67 ps
+  to 23 ps; the rest is placement-stage buffers that nothing resized. The
+  ECO on the routed database is the fix: on `pfc_port-24` its repair ran
+  through against the extraction (-48.8 ps estimated, hold met, 235 slew
+  repairs) once three tool stops were found and gone round, the last being
+  the extraction's dropping of the router's patches. Its incremental
+  detailed route then fell from 30,223 to 3,385 markers in seven passes and
+  was stopped as not converging within the session (C23).
+- Partition routing: two router markers at one read-data pin of
+  `g_bank[2].u_low`, at the same macro edge as the five of `pfc_port-23`;
+  routing the marker nets again, and the 266 nets round them, did not
+  clear them (run `pfc_port-24`).
 - Top sign-off (run `sulmona_pfc-12`): setup -16.0 ps on a pause ready
   input, hold -15.1 ps at FF in the schedulers and -2.1 ps at TT, two
   clock pins at 64.3 ps of clock slew at TT, 258 slew pins, and the
