@@ -59,7 +59,7 @@ names its run.
 | Insertion delay | 595 ps core, 714 ps control | flat, extracted, SS: core_clk up to 765.7 ps, ctrl_clk 778.4 ps | `make check-clock` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
 | Skew per domain | at most 100 ps | flat, extracted, SS: core_clk 117.8 ps (trunk 27.9, partition 80.1), ctrl_clk 2.6 ps | `make check-clock` (run `checks-07`) |
 | Port register skew (partition) | 5% of the period, 58.8 ps | 37.5 ps at SS, 41.9 ps at TT, none of 777 registers over | sign-off run `pfc_port-24` |
-| SLVT share | at most 35% of instances | partition 5.5% of all placed cells (7.7% of logic cells), top 10.7% (20.7%) | `make check-slvt` on the final databases of `pfc_port-22` and `sulmona_pfc-10` (run `checks-06`) |
+| SLVT share | at most 35% of instances | partition 5.9% of all placed cells (8.1% of logic cells), top 10.7% (20.7%) | `make check-slvt` on the final databases of `pfc_port-24` (run `checks-08`) and `sulmona_pfc-10` (run `checks-06`) |
 | Partition starting utilization | 54% | 53.9% | `make check-util` on the scan database of `pfc_port-19` |
 | Channels between partitions | at most 12 um | 10 um | top floorplan, commit `af3f189` |
 | Static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition VDD 0.42%, VSS 0.38% | sign-off run `pfc_port-24` |
