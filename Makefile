@@ -126,8 +126,19 @@ $(PORT)/10_eco_in.spef: $(PORT)/stamps/10_eco_in
 	  timeout 1h openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/common/extract.tcl \
 	  > $(PORT)/logs/10_eco_in.log 2>&1 || { tail -20 $(PORT)/logs/10_eco_in.log; exit 1; }
 
-$(eval $(call port_stage,10_eco,$(PORT)/10_drt.odb,flow/common/eco.tcl $(PORT)/10_eco_in.spef,\
-  STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1 STAGE_SPEF=$(CURDIR)/$(PORT)/10_eco_in.spef))
+# The ECO's route can resume in a fresh session (flow/common/eco_stage.sh).
+$(PORT)/stamps/10_eco: flow/pfc_port/10_eco.tcl $(PORT)/10_drt.odb flow/common/eco.tcl flow/common/eco_route.tcl \
+    flow/common/eco_stage.sh $(PORT)/10_eco_in.spef $(PORT_COMMON) content-check
+	@flow/common/stamp.sh $@ $(filter-out content-check,$^)
+
+$(PORT)/10_eco.odb: $(PORT)/stamps/10_eco
+	@mkdir -p $(PORT)/logs $(PORT)/reports
+	$(PORT_STAGE_ENV) STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1 STAGE_SPEF=$(CURDIR)/$(PORT)/10_eco_in.spef \
+	  STAGE_IN=$(CURDIR)/$(PORT)/10_drt.odb STAGE_OUT=$(CURDIR)/$@ ECO_NAME=eco \
+	  /usr/bin/time -f "10_eco %e s" -o $(PORT)/logs/10_eco.time \
+	  timeout 3h flow/common/eco_stage.sh flow/pfc_port/10_eco.tcl $(PORT)/logs/10_eco.log \
+	  || { tail -20 $(PORT)/logs/10_eco.log; exit 1; }
+	@cat $(PORT)/logs/10_eco.time
 
 # final database, DEF, netlist, parasitics and abstract
 # The abstract gives each M6 supply strap as 5.4 um pieces. The IR analysis

@@ -156,22 +156,34 @@ proc eco_error_nets {message log} {
   return [lsort -unique $names]
 }
 
-# Detailed route of the ECO. A pin without an access point on a net that the
-# repair did not touch can stop the router (DRT-1231). Those nets lose their
-# wires too and the router runs once more.
+# Detailed route of the ECO. Loaded afresh from a routed database, the
+# router keeps every net that has wires and routes the others (its first
+# three passes rip up nothing else). A pin without an access point can stop
+# it (DRT-1231), even on a net that the repair did not touch: the routed
+# database of pfc_port-24, loaded and routed with nothing changed, stopped on
+# the scan-enable pin of one register. A second detailed route in the same
+# session then started from the stopped router's state and routed every net
+# again (32,085 violations after its first pass, 3,385 after its eighth, ECO
+# of pfc_port-24). So the nets at that pin lose their wires, the database is
+# written beside the stage's output as <output>.resume.odb, and the session
+# ends with code 3; flow/common/eco_stage.sh then runs the route alone in a
+# fresh session (flow/common/eco_route.tcl).
 proc eco_detailed_route {reports summary {name eco}} {
   set options [list -output_drc $reports/${name}_drt_violations.rpt -drc_report_iter_step 10 \
     -droute_end_iter 64 -verbose 1 -save_guide_updates]
   set log $reports/${name}_drt.log
-  for {set attempt 1} {[catch {tee -file $log [list detailed_route {*}$options]} message]} {incr attempt} {
+  if {[catch {tee -file $log [list detailed_route {*}$options]} message]} {
     set nets [eco_error_nets $message $log]
     puts "ECO: detailed route stopped: $message"
-    if {![llength $nets] || $attempt == 3} {
-      puts "Error: the router stopped ($message) on no net that could be routed again, or three times"
+    if {![llength $nets]} {
+      puts "Error: the router stopped ($message) on no net that could be routed again"
       exit 1
     }
-    puts $summary "router stopped on    [llength $nets] nets, routed again"
+    puts $summary "router stopped on    [llength $nets] nets ([join $nets {, }]), resumed in a new session"
+    close $summary
     eco_unroute $nets
+    write_db $::env(STAGE_OUT).resume.odb
+    exit 3
   }
   set violations 0
   if {[file exists $reports/${name}_drt_violations.rpt]} {
@@ -180,4 +192,23 @@ proc eco_detailed_route {reports summary {name eco}} {
     close $handle
   }
   puts $summary "router violations    $violations"
+}
+
+# The ECO stage's end, in the repair's session or in a resumed one: fill is
+# in place, so route, then the checks of any routed stage.
+proc eco_route_and_check {reports name} {
+  set summary [open $reports/${name}_summary.txt a]
+  fconfigure $summary -buffering line
+  eco_detailed_route $reports $summary $name
+  close $summary
+  set antennas [check_antennas -report_file $reports/${name}_antennas.rpt]
+  if {$antennas > 0} {
+    puts "Error: $antennas antenna violations after the ECO route"
+    exit 1
+  }
+  check_placement -verbose
+  check_macros
+  check_supply_pins
+  check_constraints
+  write_stage
 }

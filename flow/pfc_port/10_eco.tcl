@@ -198,12 +198,5 @@ report_slack $summary "repaired"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-eco_detailed_route $reports $summary
-check_antennas -report_file $reports/eco_antennas.rpt
 close $summary
-
-check_placement -verbose
-check_macros
-check_supply_pins
-check_constraints
-write_stage
+eco_route_and_check $reports eco

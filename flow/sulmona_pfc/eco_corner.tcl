@@ -61,17 +61,5 @@ report_slack $summary "repaired"
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
-eco_detailed_route $reports $summary eco_${corners}
 close $summary
-
-set antennas [check_antennas -report_file $reports/eco_${corners}_antennas.rpt]
-if {$antennas > 0} {
-  puts "Error: $antennas antenna violations after the ECO route"
-  exit 1
-}
-
-check_placement -verbose
-check_macros
-check_supply_pins
-check_constraints
-write_stage
+eco_route_and_check $reports eco_${corners}

@@ -185,12 +185,25 @@ $(TOP)/10_eco_slow_in.spef: $(TOP)/stamps/10_eco_slow_in
 	$(TOP_STAGE_ENV) STAGE_IN=$(CURDIR)/$(TOP)/10_eco_fast.odb STAGE_SPEF_OUT=$(CURDIR)/$@ \
 	  timeout 1h openroad -threads $(TOP_THREADS) -no_init -no_splash -exit flow/common/extract.tcl \
 	  > $(TOP)/logs/10_eco_slow_in.log 2>&1 || { tail -20 $(TOP)/logs/10_eco_slow_in.log; exit 1; }
-$(eval $(call top_stage,10_eco_fast,$(TOP)/10_drt.odb,flow/sulmona_pfc/eco_corner.tcl flow/sulmona_pfc/partition_views.tcl \
-  flow/common/eco.tcl $(TOP)/vars_fast.tcl $(TOP)/10_eco_fast_in.spef,ORFS_VARS=$(CURDIR)/$(TOP)/vars_fast.tcl \
-  STAGE_CORNERS="fast" STAGE_CLOCK_TREE=1 STAGE_SPEF=$(CURDIR)/$(TOP)/10_eco_fast_in.spef,2h))
-$(eval $(call top_stage,10_eco_slow,$(TOP)/10_eco_fast.odb,flow/sulmona_pfc/eco_corner.tcl flow/sulmona_pfc/partition_views.tcl \
-  flow/common/eco.tcl $(TOP)/vars_slow.tcl $(TOP)/10_eco_slow_in.spef,ORFS_VARS=$(CURDIR)/$(TOP)/vars_slow.tcl \
-  STAGE_CORNERS="slow" STAGE_CLOCK_TREE=1 STAGE_SPEF=$(CURDIR)/$(TOP)/10_eco_slow_in.spef,2h))
+# The ECO's route can resume in a fresh session (flow/common/eco_stage.sh).
+define top_eco_stage
+$(TOP)/stamps/10_eco_$(1): flow/sulmona_pfc/10_eco_$(1).tcl $(2) flow/sulmona_pfc/eco_corner.tcl \
+    flow/sulmona_pfc/partition_views.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_stage.sh \
+    $(TOP)/vars_$(1).tcl $(TOP)/10_eco_$(1)_in.spef $(TOP_COMMON) content-check
+	@flow/common/stamp.sh $$@ $$(filter-out content-check,$$^)
+
+$(TOP)/10_eco_$(1).odb: $(TOP)/stamps/10_eco_$(1)
+	@mkdir -p $(TOP)/logs $(TOP)/reports
+	$(TOP_STAGE_ENV) ORFS_VARS=$(CURDIR)/$(TOP)/vars_$(1).tcl STAGE_CORNERS=$(1) STAGE_CLOCK_TREE=1 \
+	  STAGE_SPEF=$(CURDIR)/$(TOP)/10_eco_$(1)_in.spef STAGE_IN=$(CURDIR)/$(2) STAGE_OUT=$(CURDIR)/$$@ \
+	  ECO_NAME=eco_$(1) ECO_CLOCK_LAYERS=M6-M7 ECO_VIEWS=$(CURDIR)/flow/sulmona_pfc/partition_views.tcl \
+	  /usr/bin/time -f "10_eco_$(1) %e s, %M kB" -o $(TOP)/logs/10_eco_$(1).time \
+	  timeout 3h flow/common/eco_stage.sh flow/sulmona_pfc/10_eco_$(1).tcl $(TOP)/logs/10_eco_$(1).log \
+	  || { tail -20 $(TOP)/logs/10_eco_$(1).log; exit 1; }
+	@cat $(TOP)/logs/10_eco_$(1).time
+endef
+$(eval $(call top_eco_stage,fast,$(TOP)/10_drt.odb))
+$(eval $(call top_eco_stage,slow,$(TOP)/10_eco_fast.odb))
 
 # The final stage reads the routed database that TOP_FINAL_FROM names:
 # 10_drt, or 10_eco_slow after both ECO stages.
