@@ -425,7 +425,8 @@ run is named.
        Every cell that the repair leaves as it was is locked while the new
        and resized cells are legalized, and only the nets whose pins
        changed or moved lose their wires and are routed again. The repair
-       keeps every buffer.
+       keeps every buffer. A route stopped on a pin without access point
+       resumes in a fresh session.
      - The ECO of pfc_port-22 (a re-route of every net stopped at 2,833
        markers after 70 minutes) and the three ECO tries of pfc_port-24
        (EST-0104; GRT-0703 on a buffer removal; 2.48 million markers from
@@ -598,6 +599,18 @@ Tool limits
      - The ECO reads its parasitics again right before the repair, after
        the fill is removed.
      - ECO of pfc_port-24
+   * - The detailed router, stopped by a pin without access point
+       (DRT-1231), starts a second ``detailed_route`` in the same session
+       from its stopped state and routes every net again. Loaded afresh
+       from a routed database, it keeps every net that has wires, but it
+       can stop on such a pin even with nothing changed (the scan-enable
+       pin of one register in pfc_port-24's routed database).
+     - The ECO stage unroutes the nets at that pin, writes its database and
+       ends with code 3; ``flow/common/eco_stage.sh`` runs the route alone
+       in a fresh session (``flow/common/eco_route.tcl``), at most three
+       times.
+     - ECO of pfc_port-24; a reload of its routed database with one net
+       unrouted ended its first pass with 37 violations
    * - The global router counts M5 over a macro as free.
      - A V4 blockage inside each macro, which the detailed router does not
        always respect.

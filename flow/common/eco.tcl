@@ -128,6 +128,20 @@ proc eco_unroute {names} {
   puts "ECO: wires taken off $cleared nets"
 }
 
+# Signal nets with two or more pins and no wires, to be routed in detail
+proc eco_unrouted_count {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # The nets in a router error such as DRT-1231 (a pin without access point),
 # named directly or through the pin, from the error and the router's log
 proc eco_error_nets {message log} {

@@ -191,7 +191,13 @@ eco_legalize $before legalize
 set changed [eco_changed_nets $before]
 puts $summary "nets routed again    [llength $changed]"
 eco_unroute $changed
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# Without -allow_congestion the incremental route also takes the wires off
+# every net that crosses a congested cell: about 870 nets beyond the repair's own,
+# the write-data buses among them, which the detailed router then had to
+# route among fixed wires (32,085 violations after its first pass, ECO of
+# pfc_port-24).
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+puts $summary "nets without wires   [eco_unrouted_count]"
 report_slack $summary "repaired"
 
 # fill and detailed route
