@@ -554,8 +554,20 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        through on the extraction (-167.4 to -48.8 ps, 158 hold buffers,
        235 slew repairs) after two tool stops were gone round (EST-0104,
        GRT-0703), but its detailed route rose to 2.48 million violations
-       in its first pass and was stopped; the cause is not traced (run
-       record pfc_port-24).
+       in its first pass and was stopped: the ECO's own extraction had
+       dropped the router's patches (run record pfc_port-24). In run
+       pfc_port-25 the ECO reads an extraction made in a session of its
+       own, its route resumes in a fresh session after a pin without
+       access point and its incremental global route allows congestion;
+       the route converged to 2 markers, but the repair's new write-data
+       nets were routed among fixed wires with long detours (560 um of wire
+       on a net 10 um across) and the extraction read -2,540 ps, so the
+       result is not used. The routed database of pfc_port-24 itself has
+       214 nets with more than twice their half perimeter plus 20 um of
+       wire, mostly read-data nets from the macros' pin edges, and on the
+       worst setup path a placement BUFx2 drives 254 um of wire on a net
+       140 um across. The repair belongs before the detailed route, with an
+       estimate that sees those detours.
    * - C24
      - The partition's region feeds took 17 delay stages in run
        pfc_port-22 (nine on the north band's feed, five on the north

@@ -99,7 +99,7 @@ synthesis time is taken from run pfc_port-19.
      - Delay stages for early boundary groups, repair against the
        extraction, the new cells legalized with every other cell locked,
        the changed nets routed again.
-     - ECO of pfc_port-24, see its record
+     - 3,980 s on 8 threads (run pfc_port-25)
      - not reached
    * - final
      - ``10_drt.odb``, or ``10_eco.odb`` with ``PORT_FINAL_FROM``
@@ -128,10 +128,10 @@ route on 4 threads, 3,442 s for its detailed route on 10 threads (about
 was killed for memory once), and 141 s for its final stage. The record of run pfc_port-20 gives about 4
 minutes for the final stage with the views and the GDS. The detailed route
 peaks at about 35 GB (runs pfc_port-20 and -21), so it should not share the
-machine with another large job. The ECO stage has not completed a run. In run
-pfc_port-18 its incremental global route took 24 minutes before its
-detailed route was stopped, and the record of run pfc_port-20 expects a
-full run to need the machine to itself for about 80 minutes.
+machine with another large job. The ECO stage completed once, in run
+pfc_port-25: 3,980 s on 8 threads, of which 53 minutes are the route
+resumed in a fresh session (its first two passes, which rip up nothing,
+take about 13 minutes each), with 32 GB at its peak.
 
 Top stages
 ----------
@@ -426,13 +426,20 @@ run is named.
        and resized cells are legalized, and only the nets whose pins
        changed or moved lose their wires and are routed again. The repair
        keeps every buffer. A route stopped on a pin without access point
-       resumes in a fresh session.
+       resumes in a fresh session, and the incremental global route allows
+       congestion so that it takes no wires off other nets. The stage is
+       not in the default flow (``PORT_FINAL_FROM=10_drt``): on
+       pfc_port-24 its route converged to 2 markers but the repair's
+       channel nets detoured among the fixed wires and the extraction read
+       -2,540 ps (run pfc_port-25).
      - The ECO of pfc_port-22 (a re-route of every net stopped at 2,833
        markers after 70 minutes) and the three ECO tries of pfc_port-24
        (EST-0104; GRT-0703 on a buffer removal; 2.48 million markers from
        the router's patches that its own extraction had dropped). Run
        pfc_port-18's 1.6 million violations with the untouched wires kept
-       came from an ECO that also extracted its own input.
+       came from an ECO that also extracted its own input. Run pfc_port-25
+       (the restart in the stopped session routed every net again; without
+       ``-allow_congestion`` about 870 more nets lost their wires).
    * - final
      - The abstract's M6 supply straps are given in 5.4 um pieces.
      - The IR probe of run sulmona_pfc-10. The analysis feeds a block at

@@ -143,12 +143,19 @@ proc eco_unrouted_count {} {
 }
 
 # The nets in a router error such as DRT-1231 (a pin without access point),
-# named directly or through the pin, from the error and the router's log
+# named directly or through the pin, from the error and the error lines of
+# the router's log. Other lines name nets too (DRT-0120 warns of large
+# nets), and those nets lost their wires for nothing in the ECO of
+# pfc_port-24.
 proc eco_error_nets {message log} {
   set text $message
   if {[file exists $log]} {
     set handle [open $log]
-    append text "\n" [read $handle]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match {*ERROR*} $line]} {
+        append text "\n" $line
+      }
+    }
     close $handle
   }
   set block [ord::get_db_block]
