@@ -37,3 +37,17 @@ The worst setup path is the read-data select path again
 ECO (see the run record). The mutants' survivors this run are numbers 6, 16,
 27 and 29 of the full set and 100 of the control set, as the sign-off log
 names them.
+
+Second run on the same database
+-------------------------------
+
+The partition's final stage, views and GDS were written again from the
+same ``10_drt.odb`` after the ECO of run pfc_port-25 (whose result is not
+used), and ``signoff run -j 8 --record signoff/pfc_port.toml`` ran on them
+beside the top's flow, about 88 minutes. It ended::
+
+  SIGNOFF OPEN pfc_port (not signed off): 25 passed; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with the figures above unchanged (``--record`` left ``runs/signoff.csv`` as
+it was): LVS passes now that its stale row is gone, and routing, slack and
+electrical stay open on their pending rows.

@@ -25,19 +25,20 @@ drawn by `flow/common/render_units.py` from the final databases.
 ## Targets and measured results
 
 **The design is not signed off.** Neither level has given SIGNOFF PASS. The
-partition's latest sign-off run (`pfc_port-24`) ended SIGNOFF FAIL with 24
-checks passed, and the top's (`sulmona_pfc-12`) ended SIGNOFF FAIL with 25
+partition's latest sign-off run (on the final database of `pfc_port-24`)
+ended SIGNOFF OPEN with 25 checks passed and routing, slack and electrical
+open, and the top's (`sulmona_pfc-12`) ended SIGNOFF FAIL with 25
 passed.
 
 Run `pfc_port-24` rebuilt the partition from synthesis with the read-bank
-select registers on a clock branch of their own, and is the first on which
-the ECO stage's repair ran through against the extraction (-167.4 ps to
--48.8 ps, estimated for the new nets). Its record,
+select registers on a clock branch of their own. Its record,
 [runs/pfc_port-24-select-branch.rst](runs/pfc_port-24-select-branch.rst),
-gives the stages, the four ECO tries and what each found; the ECO's
-detailed route did not converge within the session, so the final database
-comes from the detailed route. The top has not been rebuilt on
-`pfc_port-24`.
+gives the stages and the first ECO tries. Run `pfc_port-25`
+([runs/pfc_port-25-eco.rst](runs/pfc_port-25-eco.rst)) is the first
+complete ECO on its routed database: the route converged to 2 markers,
+but the repair's new channel nets detoured among the fixed wires and the
+extraction read -2,540 ps, so the partition's final database still comes
+from the detailed route of `pfc_port-24`.
 
 The partition's figures come from run `pfc_port-24` (flow of commit
 `ab94e32`, RTL frozen at `0eb6bd7`) and its sign-off
@@ -122,17 +123,24 @@ run records give the figures and causes in full.
 - Partition setup (-167.4 ps), hold (-7.6 ps into scan inputs), slew
   (490 pins) and three outputs (-31.0 ps), run `pfc_port-24`. The read
   select registers' own clock branch cut the worst path's skew from 67 ps
-  to 23 ps; the rest is placement-stage buffers that nothing resized. The
-  ECO on the routed database is the fix: on `pfc_port-24` its repair ran
-  through against the extraction (-48.8 ps estimated, hold met, 235 slew
-  repairs) once three tool stops were found and gone round, the last being
-  the extraction's dropping of the router's patches. Its incremental
-  detailed route then fell from 30,223 to 3,385 markers in seven passes and
-  was stopped as not converging within the session (C23).
+  to 23 ps; the rest is placement-stage buffers that nothing resized, on
+  nets that the router detoured (the worst path's last BUFx2 drives 254 um
+  of wire on a net 140 um across; 214 nets carry more than twice their
+  half perimeter plus 20 um). The ECO on the routed database repaired the
+  estimate to -48.8 ps and its route now converges, but its new buffers'
+  nets in the write-data channel, routed among fixed wires, detoured
+  further (560 um on a net 10 um across) and the extraction read
+  -2,540 ps (run `pfc_port-25`, C23). The repair belongs before the
+  detailed route, with an estimate that sees the channels' detours.
 - Partition routing: two router markers at one read-data pin of
   `g_bank[2].u_low`, at the same macro edge as the five of `pfc_port-23`;
   routing the marker nets again, and the 266 nets round them, did not
-  clear them (run `pfc_port-24`).
+  clear them (run `pfc_port-24`), and the ECO's route left them at the same
+  pin (run `pfc_port-25`). In `pfc_port-24` the net leaves its pin on M4,
+  climbs to M5 in the 1.2 um gap beside the macro, and at 82.8 um turns
+  back on M4 into the macro's edge to go on north on M5 over the macro. The M5 supply straps lie at the same
+  distances from `g_bank[6].u_low`, whose edge is clean, so they do not
+  single this macro out.
 - Top sign-off (run `sulmona_pfc-12`): setup -16.0 ps on a pause ready
   input, hold -15.1 ps at FF in the schedulers and -2.1 ps at TT, two
   clock pins at 64.3 ps of clock slew at TT, 258 slew pins, and the
