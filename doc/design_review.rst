@@ -507,7 +507,13 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        the tree stage of run sulmona_pfc-11 puts the partitions' clock pins at
        293.4 to 315.9 ps (329.1 to 400.6 ps in sulmona_pfc-10) and pads the
        top registers to 670.9 ps. That run stopped at global route, and the
-       extracted trunk has not been measured since sulmona_pfc-10.
+       extracted trunk has not been measured since sulmona_pfc-10. In run
+       sulmona_pfc-13 (on pfc_port-24's views) the tree stage put the pins
+       at 292.9 to 315.4 ps and the registers at 551.4 ps mean; extracted,
+       the top's registers read 667.8 ps mean at slow, and the pause-ready
+       inputs, budgeted from that mean, miss by up to 38.3 ps against the
+       partitions' clock pins at 369.1 ps with their registers 255.8 ps
+       behind them (the flat clock check was not run on it).
    * - C22
      - The fabric outputs of the outermost partitions miss setup by up to
        251 ps on the extracted top (``u_port0`` to ``fab_tx_data[24]``),
@@ -607,6 +613,10 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        there before changing its branch.
      - Setup at SS and hold at FF of the scan inputs at the top's sign-off.
      - open: the flow's final figures are written one corner a session since
-       commit ``8f182fc``, and on the partition they read as before. The top's
-       have not been run that way, so the scan inputs have not been measured
-       since run sulmona_pfc-10, whose sign-off did not list the path.
+       commit ``8f182fc``, and on the partition they read as before. The
+       top's final figures of runs sulmona_pfc-12 and -13 are written that
+       way. In sulmona_pfc-13 the control domain's worst path from
+       ``scan_in[32]`` (to ``u_reg_bridge/req_wdata[23]``) meets by
+       158.7 ps at slow, against the -260 ps that the two-corner session of
+       sulmona_pfc-10 read. The scan inputs' slack at the top's sign-off has not
+       been read out.

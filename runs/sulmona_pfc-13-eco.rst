@@ -65,3 +65,31 @@ of 336.8 ps; the partition's registers sit 255.8 ps behind that pin (the
 view's insertion at slow), so the mean that the budget counts from lies
 later than the partitions' own registers (design review C21). The global
 route already read -35.2 ps on the same path.
+
+The slow-corner ECO, stopped
+----------------------------
+
+``10_eco_slow`` on ``10_eco_fast.odb`` ran on 4 threads beside the top's
+sign-off. Its repair at slow could not move the worst path (an input port
+through one buffer into a partition pin) and halved the negative total::
+
+  routed       slow     setup WNS   -38.3  TNS    -484.1  hold WNS    22.8
+  hold buffers         0
+  nets routed again    34
+  nets without wires   34
+  repaired     slow     setup WNS   -38.3  TNS    -261.8  hold WNS    22.8
+
+Its route's first pass, which rips up nothing, took 29 min 27 s on 4
+threads for 444 violations; the stage was stopped in its second pass so
+that the session could land, and wrote no database.
+
+Sign-off
+--------
+
+``signoff run -j 14 --record signoff/sulmona_pfc.toml`` on the final
+database from ``10_eco_fast`` (with the partition's sign-off of the same
+session before it): see the table in the README and ``signoff/pending``.
+Setup -39.9 ps at SS on ``pause_req_ready[4]`` (19 endpoints), hold
+-1.6 ps at FF on one register-pipe scan path (-15.1 ps on 101 endpoints in
+sulmona_pfc-12, none at TT now), clock slew 63.9 ps at TT on two
+register-pipe leaves, 271 slew pins at SS.

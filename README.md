@@ -43,8 +43,11 @@ from the detailed route of `pfc_port-24`.
 The partition's figures come from run `pfc_port-24` (flow of commit
 `ab94e32`, RTL frozen at `0eb6bd7`) and its sign-off
 ([runs/pfc_port-24-signoff.rst](runs/pfc_port-24-signoff.rst)). The top's come from
-run `sulmona_pfc-12` (flow of `8f182fc`, RTL with the fabric slice
-`f053ae1`) and its sign-off run. The project's own checks
+run `sulmona_pfc-13` (flow of `34a3365` to the detailed route and
+`6c8d6a3` for its fast-corner ECO, RTL with the fabric slice `f053ae1`, on
+the final views of `pfc_port-24`) and its sign-off run
+([runs/sulmona_pfc-13-eco.rst](runs/sulmona_pfc-13-eco.rst)); the top's IR
+row still comes from `sulmona_pfc-12`. The project's own checks
 come from runs `checks-06` and `checks-07`, the testbench figures from run
 `bench-03` on the RTL with the fabric slice (commit `f053ae1`). Each row
 names its run.
@@ -54,8 +57,8 @@ names its run.
 | Receive rate, slowest port | at least 108.7 Gb/s | 108.84 Gb/s | bench run `workload` on the RTL with the fabric slice (run `bench-03`) |
 | Transmit rate, slowest port | at least 108.7 Gb/s | 108.82 Gb/s | bench run `workload` on the RTL with the fabric slice (run `bench-03`) |
 | Pause request latency | at most 6 cycles | 6 cycles | bench run `pause` (run `bench-03`) |
-| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -167.4 ps (354 endpoints), outputs -31.0 ps; top -16.0 ps (11 endpoints, a pause ready input), fabric outputs met | sign-off runs `pfc_port-24`, `sulmona_pfc-12` |
-| Hold at SS and FF | no negative slack | partition -7.6 ps at FF on 12 paths into scan inputs; top -15.1 ps at FF (101 endpoints in the schedulers), -2.1 ps at TT | sign-off runs `pfc_port-24`, `sulmona_pfc-12` |
+| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -167.4 ps (354 endpoints), outputs -31.0 ps; top -39.9 ps (19 endpoints, the pause-ready inputs), fabric outputs met | sign-off runs `pfc_port-24`, `sulmona_pfc-13` |
+| Hold at SS and FF | no negative slack | partition -7.6 ps at FF on 12 paths into scan inputs; top -1.6 ps at FF on one register-pipe scan path after the fast-corner ECO (-15.1 ps on 101 endpoints in `sulmona_pfc-12`) | sign-off runs `pfc_port-24`, `sulmona_pfc-13` |
 | Static IR drop, top | 1.7% per rail | VDD 0.57% (3.92% in `sulmona_pfc-10`) | sign-off run `sulmona_pfc-12` |
 | Insertion delay | 595 ps core, 714 ps control | flat, extracted, SS: core_clk up to 765.7 ps, ctrl_clk 778.4 ps | `make check-clock` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
 | Skew per domain | at most 100 ps | flat, extracted, SS: core_clk 117.8 ps (trunk 27.9, partition 80.1), ctrl_clk 2.6 ps | `make check-clock` (run `checks-07`) |
@@ -141,14 +144,16 @@ run records give the figures and causes in full.
   back on M4 into the macro's edge to go on north on M5 over the macro. The M5 supply straps lie at the same
   distances from `g_bank[6].u_low`, whose edge is clean, so they do not
   single this macro out.
-- Top sign-off (run `sulmona_pfc-12`): setup -16.0 ps on a pause ready
-  input, hold -15.1 ps at FF in the schedulers and -2.1 ps at TT, two
-  clock pins at 64.3 ps of clock slew at TT, 258 slew pins, and the
-  partition's verdict. IR drop (0.57%), LVS, routing, crossings, power,
-  bench, mutants and DRC pass; the fabric outputs no longer miss (C22).
-  The run also fails on its stale IR pending row, now removed, and on
-  figures that moved from `runs/signoff.csv`, which a `--record` run
-  renews.
+- Top sign-off (run `sulmona_pfc-13`, final database from its first
+  fast-corner ECO): setup -39.9 ps on the pause-ready inputs (19
+  endpoints), budgeted from a register mean that lies later than the
+  partitions' registers (C21); hold -1.6 ps at FF on one register-pipe
+  scan path (the ECO's 102 hold buffers met the -15.1 ps of
+  `sulmona_pfc-12`); two clock pins at 63.9 ps of clock slew at TT; 271
+  slew pins at SS; and the partition's verdict. The slow-corner ECO, which
+  repairs slew on the extraction, ran its repair (TNS -484 to -262 ps, the
+  worst path unchanged) but was stopped in its route so that the session
+  could land.
 - Clock insertion and skew, flat and extracted (run `checks-07` on
   `pfc_port-23` and `sulmona_pfc-12`): core_clk 765.7 ps against 595 ps
   with 117.8 ps of skew (trunk 27.9 ps, inside a partition 80.1 ps),
