@@ -46,8 +46,7 @@ The partition's figures come from run `pfc_port-24` (flow of commit
 run `sulmona_pfc-13` (flow of `34a3365` to the detailed route and
 `6c8d6a3` for its fast-corner ECO, RTL with the fabric slice `f053ae1`, on
 the final views of `pfc_port-24`) and its sign-off run
-([runs/sulmona_pfc-13-eco.rst](runs/sulmona_pfc-13-eco.rst)); the top's IR
-row still comes from `sulmona_pfc-12`. The project's own checks
+([runs/sulmona_pfc-13-eco.rst](runs/sulmona_pfc-13-eco.rst)). The project's own checks
 come from runs `checks-06` and `checks-07`, the testbench figures from run
 `bench-03` on the RTL with the fabric slice (commit `f053ae1`). Each row
 names its run.
@@ -59,7 +58,7 @@ names its run.
 | Pause request latency | at most 6 cycles | 6 cycles | bench run `pause` (run `bench-03`) |
 | Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -167.4 ps (354 endpoints), outputs -31.0 ps; top -39.9 ps (19 endpoints, the pause-ready inputs), fabric outputs met | sign-off runs `pfc_port-24`, `sulmona_pfc-13` |
 | Hold at SS and FF | no negative slack | partition -7.6 ps at FF on 12 paths into scan inputs; top -1.6 ps at FF on one register-pipe scan path after the fast-corner ECO (-15.1 ps on 101 endpoints in `sulmona_pfc-12`) | sign-off runs `pfc_port-24`, `sulmona_pfc-13` |
-| Static IR drop, top | 1.7% per rail | VDD 0.57% (3.92% in `sulmona_pfc-10`) | sign-off run `sulmona_pfc-12` |
+| Static IR drop, top | 1.7% per rail | VDD 0.56%, VSS 0.54% (3.92% in `sulmona_pfc-10`) | sign-off run `sulmona_pfc-13` |
 | Insertion delay | 595 ps core, 714 ps control | flat, extracted, SS: core_clk up to 765.7 ps, ctrl_clk 778.4 ps | `make check-clock` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
 | Skew per domain | at most 100 ps | flat, extracted, SS: core_clk 117.8 ps (trunk 27.9, partition 80.1), ctrl_clk 2.6 ps | `make check-clock` (run `checks-07`) |
 | Port register skew (partition) | 5% of the period, 58.8 ps | 37.5 ps at SS, 41.9 ps at TT, none of 777 registers over | sign-off run `pfc_port-24` |
