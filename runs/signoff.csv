@@ -15,21 +15,21 @@ pfc_port,setup_slack_ns,-0.167442
 pfc_port,synth_cells,54386
 pfc_port,timed_endpoints,33910
 pfc_port,wire_length_um,972372
-sulmona_pfc,bench_cycles,24510
+sulmona_pfc,bench_cycles,24409
 sulmona_pfc,bench_pause_latency_cycles,6
 sulmona_pfc,bench_rx_gbps,108.84
-sulmona_pfc,bench_tx_gbps,108.83
-sulmona_pfc,cell_area_um2,8453.59
+sulmona_pfc,bench_tx_gbps,108.82
+sulmona_pfc,cell_area_um2,8515.36
 sulmona_pfc,core_area_um2,590527
 sulmona_pfc,die_area_um2,604339
 sulmona_pfc,excepted_endpoints,152
 sulmona_pfc,exceptions,10
-sulmona_pfc,hold_slack_ns,-0.015099
+sulmona_pfc,hold_slack_ns,-0.001633
 sulmona_pfc,max_delays_ns,1.176
 sulmona_pfc,multicycles,3
 sulmona_pfc,period_ns,1.176
-sulmona_pfc,power_mw,873.781
-sulmona_pfc,setup_slack_ns,-0.016047
+sulmona_pfc,power_mw,884.176
+sulmona_pfc,setup_slack_ns,-0.039919
 sulmona_pfc,synth_cells,51128
-sulmona_pfc,timed_endpoints,30980
-sulmona_pfc,wire_length_um,1.50809e+06
+sulmona_pfc,timed_endpoints,39908
+sulmona_pfc,wire_length_um,1.51837e+06

@@ -88,7 +88,14 @@ Sign-off
 
 ``signoff run -j 14 --record signoff/sulmona_pfc.toml`` on the final
 database from ``10_eco_fast`` (with the partition's sign-off of the same
-session before it): see the table in the README and ``signoff/pending``.
+session before it), 6,430 s, the slow-corner ECO beside it for its first
+70 minutes. It ended::
+
+  SIGNOFF OPEN sulmona_pfc (not signed off): 26 passed; open: slack, clocks, electrical, levels; not applicable: frozen, antenna, faults, record
+
+IR drop VDD 0.56%, VSS 0.54%; LVS, routing, DRC, mutants, bench, coverage,
+gate simulation, crossings and power pass; ``levels`` reads the
+partition's OPEN. ``--record`` wrote 18 figures into ``runs/signoff.csv``.
 Setup -39.9 ps at SS on ``pause_req_ready[4]`` (19 endpoints), hold
 -1.6 ps at FF on one register-pipe scan path (-15.1 ps on 101 endpoints in
 sulmona_pfc-12, none at TT now), clock slew 63.9 ps at TT on two

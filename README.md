@@ -27,8 +27,8 @@ drawn by `flow/common/render_units.py` from the final databases.
 **The design is not signed off.** Neither level has given SIGNOFF PASS. The
 partition's latest sign-off run (on the final database of `pfc_port-24`)
 ended SIGNOFF OPEN with 25 checks passed and routing, slack and electrical
-open, and the top's (`sulmona_pfc-12`) ended SIGNOFF FAIL with 25
-passed.
+open, and the top's (`sulmona_pfc-13`) ended SIGNOFF OPEN with 26
+passed and slack, clocks, electrical and the partition's verdict open.
 
 Run `pfc_port-24` rebuilt the partition from synthesis with the read-bank
 select registers on a clock branch of their own. Its record,
