@@ -16,6 +16,8 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 >> $re
 
 set summary [open $reports/final_$corners.txt w]
 report_slack $summary "extracted"
+puts $summary [format "pins over the slew limit %d, over the capacitance limit %d" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 foreach clock [lsort [lmap clock_object [all_clocks] {get_name $clock_object}]] {
   lassign [::clock_arrival::measure $clock] name pins means
   set times {}

@@ -324,8 +324,11 @@ foreach net [$block getNets] {
   }
   set name clock_leaf_repeater_$leaf_repeaters
   incr leaf_repeaters
-  # The timer names pins without the database's escapes.
-  set far_names [lmap name $far {string map {\\ {}} $name}]
+  # The timer names pins without the database's escapes. The loop variable
+  # is not $name: in run sulmona_pfc-13 it overwrote the buffer's name, so
+  # the six repeaters were named after a register's clock pin, their nets
+  # were not marked as clock nets, and no SPEF reader matched those names.
+  set far_names [lmap pin_name $far {string map {\\ {}} $pin_name}]
   set far_pins {}
   foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
     if {[lsearch -exact $far_names [get_full_name $pin]] >= 0} {
