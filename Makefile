@@ -28,7 +28,7 @@ PORT_ORFS := $(CURDIR)/$(PORT)/orfs
 PORT_RESULTS := $(PORT_ORFS)/results/asap7/pfc_port/base
 PORT_VARS := $(PORT_ORFS)/objects/asap7/pfc_port/base/vars.tcl
 PORT_SDC ?= constraints/pfc_port.func.sdc
-PORT_STAGES := 2_floorplan 3_pdn 4_scan 5_gpl 6_stitch 7_dpl 8_cts 9_grt 10_drt 10_eco
+PORT_STAGES := 2_floorplan 3_pdn 4_scan 5_gpl 6_stitch 7_dpl 8_cts 9_grt 9_repair 10_drt 10_eco
 # The final stage reads 10_drt.odb unless PORT_FINAL_FROM names 10_eco, the
 # post-route ECO.
 PORT_FINAL_FROM ?= 10_drt
@@ -114,7 +114,8 @@ $(eval $(call port_stage,6_stitch,$(PORT)/5_gpl.odb,flow/common/scan_stitch.tcl)
 $(eval $(call port_stage,7_dpl,$(PORT)/6_stitch.odb,flow/common/scan_enable.tcl))
 $(eval $(call port_stage,8_cts,$(PORT)/7_dpl.odb,,STAGE_CORNERS="slow fast"))
 $(eval $(call port_stage,9_grt,$(PORT)/8_cts.odb,,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
-$(eval $(call port_stage,10_drt,$(PORT)/9_grt.odb,,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
+$(eval $(call port_stage,9_repair,$(PORT)/9_grt.odb,flow/common/routed_slew.tcl,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
+$(eval $(call port_stage,10_drt,$(PORT)/9_repair.odb,,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
 # The ECO reads the routed database's extraction, written in a session of
 # its own, since the extraction drops the router's patches from the
 # database that it runs on (see flow/common/extract.tcl).
@@ -128,6 +129,7 @@ $(PORT)/10_eco_in.spef: $(PORT)/stamps/10_eco_in
 
 # The ECO's route can resume in a fresh session (flow/common/eco_stage.sh).
 $(PORT)/stamps/10_eco: flow/pfc_port/10_eco.tcl $(PORT)/10_drt.odb flow/common/eco.tcl flow/common/eco_route.tcl \
+    flow/common/routed_slew.tcl \
     flow/common/eco_stage.sh $(PORT)/10_eco_in.spef $(PORT_COMMON) content-check
 	@flow/common/stamp.sh $@ $(filter-out content-check,$^)
 

@@ -86,11 +86,19 @@ synthesis time is taken from run pfc_port-19.
      - 1,198 s
    * - 9_grt
      - ``8_cts.odb``
-     - Resistance-aware global route, antenna diodes. No repair.
-     - 1,262 s
+     - Resistance-aware global route; its estimate written as one SPEF a
+       corner beside the database.
+     - 1,262 s (with the antenna repair, before 9_repair existed)
+     - not recorded
+   * - 9_repair
+     - ``9_grt.odb`` and its SPEF files
+     - Repair on the routed estimate read from the SPEF in a session without
+       routes (slew, routed slew, setup, hold), legalization, a second full
+       global route, antenna diodes.
+     - see run pfc_port-26
      - not recorded
    * - 10_drt
-     - ``9_grt.odb``
+     - ``9_repair.odb``
      - Fill and decap, a via blockage inside the macros, detailed route.
      - 2,557 s on 14 threads
      - not reached
@@ -413,9 +421,22 @@ run is named.
      - A route of pfc_port-21's tree database read -118.8 ps against
        -508.4 ps without it. Extracted setup went from -649.3 to -121.1 ps
        in pfc_port-22.
-   * - 9_grt
-     - No repair after the route.
-     - Run pfc_port-22 (GRT-0183, design review C23).
+   * - 9_grt, 9_repair
+     - Repair after the route, in a stage of its own that reads the route's
+       estimate from a SPEF, with a second full route after it.
+     - Runs pfc_port-22 (GRT-0183; the partition then went to detailed
+       routing with no repair after the tree stage, and pfc_port-24 reached
+       extraction with 490 slew pins and -167.4 ps) and pfc_port-26 (a repair
+       in the route's own session stopped on GRT-0183, or, with the router
+       not called, estimated changed nets from routes that no longer reached
+       their pins).
+   * - 9_repair, 10_eco, 10_eco_slow
+     - Slew repair on the session's parasitics (``routed_slew.tcl``): loads
+       over the limit split off behind a buffer at their centroid, drivers
+       over it sized up one step.
+     - Run sulmona_pfc-14: ``repair_design`` over the extraction found 19
+       slew violations and changed nothing while 178 pins read over the
+       limit; the script took that database's count to 0 on its estimate.
    * - 10_drt
      - Fill before routing, and a V4 blockage 48 nm inside each macro.
      - Run pfc_port-20 (M5 vias inside the macro edges). The router still
@@ -526,10 +547,11 @@ Tool limits
    * - After a repair on a resistance-aware global route, the router's
        incremental 3D maze route of a changed net fails with GRT-0183
        (heap underflow).
-     - The partition's global-route stage makes no repair. The top's repairs
-       run under a guard that ends them on this error and routes the design
-       again in full. What is left goes to the ECO stage.
-     - pfc_port-22
+     - The partition repairs in a session without routes, from the route's
+       estimate written to a SPEF (``9_repair``), and routes again in full.
+       The top's repairs run under a guard that ends them on this error and
+       routes the design again in full. What is left goes to the ECO stage.
+     - pfc_port-22, pfc_port-26
    * - In incremental mode the router's edge usage counter wraps
        (GRT-0229).
      - The top repairs on the routed estimate, legalizes and routes again in
@@ -581,6 +603,12 @@ Tool limits
      - Scripts find new buffers by prefix and nets by their driver, name
        nets apart, and the final stage renames any clash.
      - pfc_port-17, -20
+   * - ``repair_design`` judges each net on its own Steiner estimate, not on
+       the parasitics that the session holds, so a net whose routed wire
+       takes its far loads over the slew limit is not repaired.
+     - ``flow/common/routed_slew.tcl`` after each ``repair_design`` that
+       works over a routed estimate or an extraction.
+     - sulmona_pfc-14
    * - Cell padding is not kept in the database (DPL-0033).
      - Fixed SRAM clock buffers stand without padding, and each repair sets
        padding again.

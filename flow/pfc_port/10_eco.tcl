@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/common/routed_slew.tcl
 
 set reports $::env(STAGE_REPORTS)
 set out [file dirname $::env(STAGE_OUT)]
@@ -180,6 +181,7 @@ set_placement_padding -global -left 1 -right 1
 # clock-tree stage), and padding is not kept in the database.
 set_placement_padding -instances [get_cells sram_clock_buffer_*] -left 0 -right 0
 repair_design -max_wire_length $max_wire_length
+repair_routed_slew $summary "routed slew"
 # Removing a buffer merges the global routes of its two nets, and on the
 # routed database that stopped the repair with GRT-0703 (ECO of
 # pfc_port-24), so the repair keeps every buffer.

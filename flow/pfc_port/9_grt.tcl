@@ -1,4 +1,4 @@
-# Port partition global route and repair at the global-route margin
+# Port partition global route; the repair on its estimate follows in 9_repair.tcl
 
 source $::env(FLOW_DIR)/common/stage.tcl
 
@@ -34,22 +34,11 @@ set summary [open $reports/grt_summary.txt w]
 fconfigure $summary -buffering line
 estimate_parasitics -global_routing
 report_slack $summary "routed"
+puts $summary "slew violations      [sta::max_slew_violation_count]"
 
-# No repair at this stage
-# In run pfc_port-22 the repair after the resistance-aware route stopped the
-# stage: repair_design buffered a net, and the router's incremental 3D maze
-# route of that net failed with GRT-0183 (heap underflow). The route alone
-# read -93.9 ps of setup at slow and met hold at both corners, so the
-# partition goes to detailed routing with the tree stage's repair, and what
-# is left is for the ECO on the routed database. Earlier runs repaired here
-# and routed the design again in full; without the resistance-aware route
-# that left -361.5 ps (run pfc_port-21).
-
-# antennas
-# Diodes go in here, ahead of the filler that the routing stage places first.
-repair_antennas -iterations 5
-estimate_parasitics -global_routing
-report_slack $summary "repaired"
+# The routed estimate, for the repair stage (9_repair.tcl), which reads it
+# in a session of its own, one SPEF for each corner beside this database.
+estimate_parasitics -global_routing -spef_file [file rootname $::env(STAGE_OUT)].routed.spef
 close $summary
 
 tee -file $reports/grt_paths.rpt -quiet {

@@ -12,6 +12,7 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/sulmona_pfc/partition_views.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
+source $::env(FLOW_DIR)/common/routed_slew.tcl
 
 if {[llength $corners] != 1} {
   puts "Error: the ECO runs here with exactly one corner loaded, not $corners"
@@ -43,6 +44,7 @@ eco_read_parasitics $::env(STAGE_SPEF)
 set_placement_padding -global -left 1 -right 1
 if {$corners eq "slow"} {
   repair_design -max_wire_length $max_wire_length
+  repair_routed_slew $summary "routed slew"
     # Removing a buffer merges the global routes of its two nets, which
   # stopped the partition's ECO with GRT-0703 (pfc_port-24).
   repair_timing -setup -setup_margin $setup_margin(drt) -skip_buffer_removal

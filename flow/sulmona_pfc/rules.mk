@@ -189,6 +189,7 @@ $(TOP)/10_eco_slow_in.spef: $(TOP)/stamps/10_eco_slow_in
 define top_eco_stage
 $(TOP)/stamps/10_eco_$(1): flow/sulmona_pfc/10_eco_$(1).tcl $(2) flow/sulmona_pfc/eco_corner.tcl \
     flow/sulmona_pfc/partition_views.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/eco_stage.sh \
+    flow/common/routed_slew.tcl \
     $(TOP)/vars_$(1).tcl $(TOP)/10_eco_$(1)_in.spef $(TOP_COMMON) content-check
 	@flow/common/stamp.sh $$@ $$(filter-out content-check,$$^)
 

@@ -15,7 +15,9 @@ TIMING_FUNC_SDC ?= constraints/sulmona_pfc.func.sdc
 TIMING_SHIFT_SDC ?= constraints/sulmona_pfc.shift.sdc
 
 # routed databases, at global route and final
-TIMING_PORT_GRT_DB ?= $(or $(firstword $(wildcard build/pfc_port/*_grt.odb)),build/pfc_port/9_grt.odb)
+# The partition's detailed route starts from the repair stage, whose global
+# route it follows.
+TIMING_PORT_GRT_DB ?= $(or $(wildcard build/pfc_port/9_repair.odb),$(firstword $(wildcard build/pfc_port/*_grt.odb)),build/pfc_port/9_grt.odb)
 TIMING_PORT_FINAL_DB ?= build/pfc_port/final.odb
 # The top's detailed route starts from the last hold stage, whose global
 # route it follows.

@@ -215,6 +215,7 @@ It takes hours, so it runs outside CI.
 |---|---|
 | `make pfc_port-place` | partition from synthesis to detailed placement (`build/pfc_port/7_dpl.odb`) |
 | `make pfc_port-9_grt` | partition through clock tree and global route |
+| `make pfc_port-9_repair` | partition repaired on the global route's estimate and routed again globally |
 | `make pfc_port-gds` | partition to its final database and GDS |
 | `make sulmona_pfc-place` | top from synthesis to detailed placement |
 | `make sulmona_pfc-gds` | top to its final database and GDS, on the partition's final views |
