@@ -513,7 +513,19 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        the top's registers read 667.8 ps mean at slow, and the pause-ready
        inputs, budgeted from that mean, miss by up to 38.3 ps against the
        partitions' clock pins at 369.1 ps with their registers 255.8 ps
-       behind them (the flat clock check was not run on it).
+       behind them (the flat clock check was not run on it). In run sulmona_pfc-14 (the slow-corner ECO on
+       that database) probes found that the partition's own pause-ready
+       path misses its budget by 50.2 ps on pfc_port-24's extraction (the
+       port's 19 fF of wire to its first buffer, a placement BUFx5 with 38
+       loads), so most of the top's miss comes through the view's 336.8 ps
+       of setup; that the ten trunk nets extract with 1.56 times the
+       estimate's wire capacitance (the estimate takes every clock net at
+       M7's double-spacing figure, 0.097 fF/um), about 30 ps a trunk stage,
+       against 1.05 times on the leaf nets; and that with 5% early and late
+       derates the pause-ready check sets the late arrival of a top
+       register at about 670 ps against the early arrival of the partition's
+       pin, a pessimism of about 50 ps that the partition's own check sees
+       only on its 280 ps internal tree.
    * - C22
      - The fabric outputs of the outermost partitions miss setup by up to
        251 ps on the extracted top (``u_port0`` to ``fab_tx_data[24]``),
@@ -573,7 +585,17 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        wire, mostly read-data nets from the macros' pin edges, and on the
        worst setup path a placement BUFx2 drives 254 um of wire on a net
        140 um across. The repair belongs before the detailed route, with an
-       estimate that sees those detours.
+       estimate that sees those detours. In run pfc_port-26 the repair runs after the global
+       route in a stage of its own (``9_repair``), from the route's estimate
+       written to SPEF and read in a session without routes, since in the
+       route's own session it stopped on GRT-0183 or, with the router not
+       called, took changed nets from stale routes. It split 42 nets and
+       sized 23 drivers that the routed wire took over the slew limit,
+       which ``repair_design`` does not see (it judges each net on its own
+       Steiner estimate; run sulmona_pfc-14), and the read-data path met at
+       the second route's estimate (+3.4 ps); the route still reads 205 slew
+       pins, led by write-data nets that the router detours round the row of
+       channel mouths (76.5 fF of wire on a net 102 um across).
    * - C24
      - The partition's region feeds took 17 delay stages in run
        pfc_port-22 (nine on the north band's feed, five on the north
