@@ -40,7 +40,7 @@ set_output_delay {*}$core -max 520 [get_ports -filter {direction == output} paus
 set_output_delay {*}$core -min 0 [get_ports -filter {direction == output} pause_req_*]
 
 # fabric beats, north edge to the top's fabric output stage
-set_input_delay {*}$core -max 880 [get_ports fab_tx_ready]
+set_input_delay {*}$core -max 800 [get_ports fab_tx_ready]
 set_input_delay {*}$core -min 0 [get_ports fab_tx_ready]
 set_output_delay {*}$core -max 900 [get_ports -filter {direction == output} fab_tx_*]
 set_output_delay {*}$core -min 0 [get_ports -filter {direction == output} fab_tx_*]

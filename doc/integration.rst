@@ -109,7 +109,7 @@ budgets and the top's wires between the partition and the die pins
    ============================================================  ========  =========
    ``mac_rx_*``                                                  580       580
    ``pause_req_*``                                               520       520
-   ``fab_tx_*`` (``fab_tx_ready`` in)                            880       900
+   ``fab_tx_*`` (``fab_tx_ready`` in)                            800       900
    ``deq_*``, ``qstat_*``, ``reg_*``, ``quanta_tick``, ``irq``,  900       900
    ``rst_n``, ``scan_*``
    Every port, mode ``shift``                                    3,000     3,000

@@ -790,7 +790,7 @@ Ports                                             Input (ps)  Output (ps)  Basis
 ================================================  ==========  ===========  ======================================
 ``mac_rx_*``                                      580         580          top's 530 and the port buffer
 ``pause_req_*``                                   520         520          top's 470 and the port buffer
-``fab_tx_*`` (``fab_tx_ready`` in)                880         900          registered in the top's slice, a cycle in the strip
+``fab_tx_*`` (``fab_tx_ready`` in)                800         900          registered in the top's slice, a cycle in the strip
 ``deq_*``, ``qstat_*``, ``reg_*``                 900         900          registered at both ends, a cycle in the strip
 ``quanta_tick``, ``irq``, ``rst_n``               900         900          registered at both ends, a cycle in the strip
 ``scan_*`` (``func``)                             900         900          two cycles at the top, see below
@@ -814,9 +814,13 @@ extracted top of run sulmona_pfc-10 the outer ports missed the fabric output
 budget by 146 ps at SS and the flat timing check by 175 ps. With the slice,
 a beat crosses the strip as a registered signal with a whole cycle, and only
 the slice's own registers face the 590 ps and 470 ps pin budgets.
-``fab_tx_ready`` keeps its 880 ps budget, which leaves the partition 261 ps
-for its pin buffer, the fan-out to the egress register's enables and at most
-two gate levels, while the run from the slice's register needs about 550.
+``fab_tx_ready`` had 880 ps at first, which left the partition 261 ps for
+its pin buffer, the fan-out to the egress register's enables and at most two
+gate levels, while the run from the slice's register needs about 550. The
+partition's global routes in runs pfc_port-24 and pfc_port-26 missed that
+share by up to 47 ps on exactly those enables, already rebuffered and cloned,
+so from run pfc_port-27 the input takes 800 ps: the partition gets 341 ps and
+the strip keeps about 250 ps over its estimated run.
 
 In ``func`` the top gives its scan ports two cycles, because scan data is not
 selected there and the 1.7 mm run from the east edge to port 0 takes about

@@ -51,7 +51,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["fab_tx_*"]
 modes = ["func"]
-input_ns = [0.0, 0.880]
+input_ns = [0.0, 0.800]
 output_ns = [0.0, 0.900]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
