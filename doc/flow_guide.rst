@@ -232,7 +232,7 @@ for the global route and 2,916 s (13.5 GB) for the detailed route.
      - The same at SS, with slew and setup repair before the hold repair.
      - never run
    * - final
-     - ``10_drt.odb``, or ``10_eco_slow.odb`` with ``TOP_FINAL_FROM``
+     - ``10_eco_slow.odb``, or ``10_drt.odb`` with ``TOP_FINAL_FROM``
      - Final database, DEF, netlist, SPEF, extracted insertion per corner.
      - 119 s, 3.4 GB
    * - gds
@@ -245,8 +245,8 @@ for the global route and 2,916 s (13.5 GB) for the detailed route.
      - not recorded
 
 The recorded stages of sulmona_pfc-10 add up to about 90 minutes. The top's
-final stage reads ``10_drt.odb`` unless ``TOP_FINAL_FROM`` names
-``10_eco_slow``, after the two ECO stages.
+final stage reads ``10_eco_slow.odb``, after the two ECO stages, unless
+``TOP_FINAL_FROM`` names ``10_drt``.
 
 Running and restarting
 ----------------------

@@ -207,8 +207,8 @@ $(eval $(call top_eco_stage,fast,$(TOP)/10_drt.odb))
 $(eval $(call top_eco_stage,slow,$(TOP)/10_eco_fast.odb))
 
 # The final stage reads the routed database that TOP_FINAL_FROM names:
-# 10_drt, or 10_eco_slow after both ECO stages.
-TOP_FINAL_FROM ?= 10_drt
+# 10_eco_slow after both ECO stages, or 10_drt.
+TOP_FINAL_FROM ?= 10_eco_slow
 
 # final database, DEF, netlist and parasitics
 $(TOP)/stamps/final: flow/sulmona_pfc/11_final.tcl flow/sulmona_pfc/partition_views.tcl $(TOP)/$(TOP_FINAL_FROM).odb \
