@@ -1,5 +1,5 @@
-# Port partition repair on the global route's estimate, the design routed
-# again globally, and antenna diodes
+# Port partition repair on the global route's estimate, the changed nets
+# routed again, and antenna diodes
 
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/routed_slew.tcl
@@ -40,6 +40,14 @@ foreach corner $corners {
 report_slack $summary "read back"
 puts $summary "slew violations      [sta::max_slew_violation_count]"
 
+# Only the nets that the repair and the legalization change are routed again.
+# A second full route moved nets that the repair had not touched: in run
+# pfc_port-27 it took a read-data net through a bank channel from 23 to 52 fF
+# (225 ps of wire) and the design from -16.8 ps to -60.9 ps, undid the hold
+# repair (-10.4 ps at fast) and left 229 pins over the slew limit. Routed
+# incrementally, the same repair read -17.8 ps, +6.1 ps and 51 pins.
+set_route_adjustments
+global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 # The SRAM clock buffers beside the pins stand fixed without padding (see the
 # clock-tree stage), and padding is not kept in the database.
@@ -57,11 +65,9 @@ legalize
 # placement check reads it too and fails cells that abut a macro's halo.
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
+report_slack $summary "repaired"
 
-# global route again, as in 9_grt.tcl
-set_route_adjustments
-global_route -verbose -congestion_iterations 40 -resistance_aware \
-  -congestion_report_file $reports/repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/repair_congestion.rpt
 estimate_parasitics -global_routing
 report_slack $summary "routed"
 puts $summary "slew violations      [sta::max_slew_violation_count]"
