@@ -92,10 +92,10 @@ synthesis time is taken from run pfc_port-19.
      - not recorded
    * - 9_repair
      - ``9_grt.odb`` and its SPEF files
-     - Repair on the routed estimate read from the SPEF in a session without
-       routes (slew, routed slew, setup, hold), legalization, a second full
-       global route, antenna diodes.
-     - see run pfc_port-26
+     - Repair on the routed estimate read from the SPEF (slew, routed slew,
+       setup, hold), legalization, an incremental global route of the
+       changed nets, antenna diodes.
+     - about 11 min on 1 thread (run pfc_port-27)
      - not recorded
    * - 10_drt
      - ``9_repair.odb``
@@ -423,13 +423,17 @@ run is named.
        in pfc_port-22.
    * - 9_grt, 9_repair
      - Repair after the route, in a stage of its own that reads the route's
-       estimate from a SPEF, with a second full route after it.
+       estimate from a SPEF, with the changed nets routed again
+       incrementally.
      - Runs pfc_port-22 (GRT-0183; the partition then went to detailed
        routing with no repair after the tree stage, and pfc_port-24 reached
        extraction with 490 slew pins and -167.4 ps) and pfc_port-26 (a repair
        in the route's own session stopped on GRT-0183, or, with the router
        not called, estimated changed nets from routes that no longer reached
-       their pins).
+       their pins). In pfc_port-27 a second full route after the repair
+       moved untouched channel nets and read -60.9 ps, where the incremental
+       route of the changed nets read -17.8 ps with hold met and 51 slew
+       pins against 229.
    * - 9_repair, 10_eco, 10_eco_slow
      - Slew repair on the session's parasitics (``routed_slew.tcl``): loads
        over the limit split off behind a buffer at their centroid, drivers
@@ -547,8 +551,10 @@ Tool limits
    * - After a repair on a resistance-aware global route, the router's
        incremental 3D maze route of a changed net fails with GRT-0183
        (heap underflow).
-     - The partition repairs in a session without routes, from the route's
-       estimate written to a SPEF (``9_repair``), and routes again in full.
+     - The partition repairs from the route's estimate written to a SPEF
+       (``9_repair``), with the placement estimate as the resizer's source
+       so that it never calls the router, and routes the changed nets once
+       at the end (``global_route -end_incremental``).
        The top's repairs run under a guard that ends them on this error and
        routes the design again in full. What is left goes to the ECO stage.
      - pfc_port-22, pfc_port-26
