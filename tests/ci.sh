@@ -6,9 +6,6 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 
 step() {
   local name=$1
@@ -16,13 +13,11 @@ step() {
   local log="$out/$name.log"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
     echo "PASS  $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
-    failures+=("$name")
     echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
     tail -15 "$log" | sed 's/^/      /'
+    return 1
   fi
 }
 
@@ -33,49 +28,113 @@ signoff_step() {
   step "$name" bash -c 'signoff "$@" | tee /dev/stderr | tail -1 | grep -Eq "^SIGNOFF (PARTIAL|OPEN|PASS)"' _ "$@"
 }
 
+# A step whose input was not built fails without running.
+not_run() {
+  local name=$1
+  echo "FAIL  $name (not run, since $2 failed)"
+  return 1
+}
+
 # tools
 for tool in signoff verilator yosys openroad iverilog python3; do
   command -v "$tool" > /dev/null || { echo "FAIL  missing tool $tool"; echo "0 passed, 1 failed"; exit 1; }
 done
 
-# A step run in the background writes its verdict to a file of its own,
-# which collect counts once the step has ended.
-background() {
-  local name=$1
-  shift
-  "$@" > "$out/$name.step" 2>&1 &
-  pids[$name]=$!
+# lanes
+# Each lane runs in the background on a fixed number of threads, 15 in all,
+# and writes its verdicts to a file of its own. The top's bench, coverage and
+# mutants are separate signoff runs, since each builds the bench for about
+# ten minutes, and within one run a build holds four threads and a third
+# build waits for one of the first two to end.
+declare -A lane_pids lane_steps
+lane() {
+  local name=$1 steps=$2
+  shift 2
+  "$@" > "$out/$name.lane" 2>&1 &
+  lane_pids[$name]=$!
+  lane_steps[$name]=$steps
 }
 
-collect() {
-  local name=$1
-  wait "${pids[$name]}"
-  cat "$out/$name.step"
-  if grep -q "^PASS  $name" "$out/$name.step"; then
-    passed=$((passed + 1))
+TOP_VIEWS=build/sulmona_pfc/abstract
+
+# The mutants take longest: their build, then about fifty mutants, with
+# proofs for the survivors and for those that may be equivalent.
+mutants_lane() {
+  signoff_step mutants_top run signoff/sulmona_pfc.toml -D port_views=$TOP_VIEWS --only mutants -j 7 \
+    --out "$out/sulmona_pfc.mutants"
+}
+
+# The partition's stages keep about one thread busy, so two are enough. Once
+# it is placed, its early run takes one of them beside legalization.
+flow_lane() {
+  if ! step flow_port make --no-print-directory NUM_CORES=2 pfc_port-5_gpl; then
+    not_run place_port flow_port
+    not_run floorplan flow_port
+    not_run early_port flow_port
+    return 1
+  fi
+  signoff_step early_port run signoff/pfc_port.toml --early build/pfc_port/5_gpl.odb -j 1 \
+    --out "$out/pfc_port.early" > "$out/early_port.lane" 2>&1 &
+  local early=$!
+  if step place_port make --no-print-directory NUM_CORES=1 pfc_port-7_dpl; then
+    step floorplan python3 tests/check_floorplan.py
   else
-    failed=$((failed + 1))
-    failures+=("$name")
+    not_run floorplan place_port
+  fi
+  wait "$early"
+  cat "$out/early_port.lane"
+}
+
+top_lane() {
+  signoff_step bench_top run signoff/sulmona_pfc.toml -D port_views=$TOP_VIEWS --only lock,design,bench -j 2 \
+    --out "$out/sulmona_pfc"
+  if step synth_top make --no-print-directory TOP_THREADS=2 TOP_PORT_VIEWS=provisional sulmona_pfc-synth; then
+    signoff_step early_top run signoff/sulmona_pfc.toml -D port_views=$TOP_VIEWS --early build/sulmona_pfc/1_synth.v \
+      -j 2 --out "$out/sulmona_pfc.early"
+  else
+    not_run early_top synth_top
   fi
 }
-declare -A pids
 
-# background: the partition flow through legalization (the floorplan check reads it) and the top's synthesis,
-# on partition views from the partition's RTL and pin plan, and the partition's bench beside the top's.
-# Threads: 5 for the flow, 7 for the top's bench, mutants and coverage, 3 for the partition's bench.
-make --no-print-directory NUM_CORES=5 TOP_PORT_VIEWS=provisional pfc_port-7_dpl sulmona_pfc-synth > "$out/flow.log" 2>&1 &
-flow_pid=$!
+# The technology set-up comes first, since both flows read it.
+{
+  step lock signoff lock
+  step model python3 -m pytest -q model/tests
+  step tech make --no-print-directory tech
+} | tee "$out/start.lane"
 
-step lock signoff lock
-step model python3 -m pytest -q model/tests
-background bench_port signoff_step bench_port run signoff/pfc_port.toml --only lock,design,bench -j 3 --out "$out/pfc_port"
-signoff_step bench_top run signoff/sulmona_pfc.toml -D port_views=build/sulmona_pfc/abstract --only lock,design,bench,mutants,coverage -j 7 --out "$out/sulmona_pfc"
-collect bench_port
+lane mutants "mutants_top" mutants_lane
+lane flow "flow_port place_port floorplan early_port" flow_lane
+lane coverage "coverage_top" signoff_step coverage_top run signoff/sulmona_pfc.toml -D port_views=$TOP_VIEWS \
+  --only coverage -j 2 --out "$out/sulmona_pfc.coverage"
+lane top "bench_top synth_top early_top" top_lane
+lane port "bench_port" signoff_step bench_port run signoff/pfc_port.toml --only lock,design,bench -j 2 \
+  --out "$out/pfc_port"
 
-step flow wait "$flow_pid"
-signoff_step early_port run signoff/pfc_port.toml --early build/pfc_port/5_gpl.odb --out "$out/pfc_port.early"
-signoff_step early_top run signoff/sulmona_pfc.toml -D port_views=build/sulmona_pfc/abstract --early build/sulmona_pfc/1_synth.v --out "$out/sulmona_pfc.early"
-step floorplan python3 tests/check_floorplan.py
+# tally
+# A step that printed no verdict counts as failed.
+passed=0
+failed=0
+failures=()
+count() {
+  local file=$1
+  shift
+  for name in "$@"; do
+    if grep -q "^PASS  $name " "$file"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+}
+
+count "$out/start.lane" lock model tech
+for name in mutants flow coverage top port; do
+  wait "${lane_pids[$name]}"
+  cat "$out/$name.lane"
+  count "$out/$name.lane" ${lane_steps[$name]}
+done
 
 echo
 if [ "$failed" -ne 0 ]; then

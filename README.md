@@ -169,9 +169,13 @@ run records give the figures and causes in full.
   the MAC receive inputs and, in shift mode, -456.6 ps on the register
   bridge, which the top's sign-off does not list. The difference has not
   been traced.
-- CI takes 50 minutes from a fresh clone (commit `75fced0`, with the
-  partition's flow running beside it) against the 20-minute aim; the top's
-  mutant run alone takes 48 minutes of it at `-j 7`.
+- CI took 50 minutes from a fresh clone (commit `75fced0`) against the
+  20-minute aim. With the checks in lanes of their own (run `ci-01`) it is
+  expected to take about 30 minutes, but the whole has not been timed
+  since. The longest lane is the top's mutant run. Its Verilator build of
+  the bench spends about ten minutes compiling the testbench's tasks in one
+  compiler process, and the mutants then take about 19 minutes at `-j 6`,
+  mostly in the proofs of four survivors and five equivalent mutants.
 
 ## Running it
 
@@ -181,22 +185,29 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff lock`, the model tests, `signoff run --only
-lock,design,bench,mutants,coverage` on the top and `--only
-lock,design,bench` on the partition, the partition flow through
-legalization, the top's synthesis on partition views from the partition's
-RTL and pin plan, `signoff run --early` on both levels and the floorplan
-check (which reads the partition through legalization). It ends with a
-line `N passed, N failed`.
+It runs `signoff lock`, the model tests and the technology set-up, and
+then five lanes side by side, each on a fixed number of threads, 15 in all:
+
+| Lane | Threads | Steps |
+|---|---|---|
+| Mutants | 7 | the top's `signoff run --only mutants` |
+| Flow | 2 | the partition flow through legalization, the floorplan check (which reads the legalized partition) and `signoff run --early` on the partition after global placement |
+| Coverage | 2 | the top's `signoff run --only coverage` |
+| Top | 2 | the top's `signoff run --only lock,design,bench`, its synthesis on partition views from the partition's RTL and pin plan, and its early run |
+| Partition | 2 | the partition's `signoff run --only lock,design,bench` |
+
+It ends with a line `N passed, N failed`, and a step whose input failed
+counts as failed. The top's bench, coverage and mutants run as separate
+signoff runs because each builds the bench with Verilator, and within one
+run a build holds four threads, so a third build waits until one of the
+first two ends.
 
 A run of `.ci/run` from a fresh clone of commit `75fced0`, with an empty
-HOME, passed 8 of 8 in 50 minutes (3,001 s), over the 20-minute aim. The
-partition's flow ran beside it on 8 threads, so the machine was not quiet.
-The top's signoff run (`bench_top`, 2,877 s) set the length: in it the
-mutants took 2,875 s, the bench 948 s and coverage 963 s, side by side at
-`-j 7`; the partition's bench took 917 s beside it. The earlier fresh-clone
-runs (40 minutes for commit `54b9904`) are in the record of run
-`bench-02`.
+HOME, passed 8 of 8 in 50 minutes (3,001 s), before the lanes. The top's
+signoff run set the length: its mutants took 2,875 s, because their build
+started only when the bench's and coverage's builds had ended. The record
+of run `ci-01` gives the time of each part and the lanes. The earlier
+fresh-clone runs are in the record of run `bench-02`.
 
 ### Sign-off
 
@@ -233,7 +244,8 @@ to a cache folder (`ln -s /path/to/cache build`).
 
 | Step | Time | Measured in |
 |---|---|---|
-| `make ci` from a fresh clone | 40 min | commit `54b9904` |
+| `make ci` from a fresh clone | 50 min before the lanes, not yet timed with them | commit `75fced0`, run `ci-01` |
+| Verilator build of the bench | about 10 min at 2 threads or more, 19 min at 1 | run `ci-01` |
 | Partition, global placement to the final stage | 101 min on 8 threads, detailed route on 14 | run `pfc_port-22` |
 | Top, synthesis to detailed route | 87 min on 8 threads | run `sulmona_pfc-10` |
 | Partition sign-off run | 49 and 50 min, beside the top's build | sign-off runs of `pfc_port-22` |
