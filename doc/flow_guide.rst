@@ -563,6 +563,14 @@ Tool limits
      - The top repairs on the routed estimate, legalizes and routes again in
        full. The hold stages route only the changed nets.
      - sulmona_pfc-05
+   * - On 14 threads, the estimate taken in the session right after
+       ``global_route -end_incremental`` read the design as if it had no
+       wire (+40.1 ps of setup, no slew pins), while one thread, and the
+       written database read back in a new session, gave -17.8 ps and 51
+       slew pins. Both databases held the same guides.
+     - The repair stage's "routed" lines are not used at 14 threads. The
+       figures of record come from the database read back.
+     - pfc_port-27
    * - Under congestion the router drops a clock net's wide rule one net at
        a time and starts its rip-up rounds again (GRT-0273).
      - The partition's clock rules come off before routing. The top's trunk
