@@ -114,7 +114,7 @@ $(eval $(call port_stage,6_stitch,$(PORT)/5_gpl.odb,flow/common/scan_stitch.tcl)
 $(eval $(call port_stage,7_dpl,$(PORT)/6_stitch.odb,flow/common/scan_enable.tcl))
 $(eval $(call port_stage,8_cts,$(PORT)/7_dpl.odb,,STAGE_CORNERS="slow fast"))
 $(eval $(call port_stage,9_grt,$(PORT)/8_cts.odb,,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
-$(eval $(call port_stage,9_repair,$(PORT)/9_grt.odb,flow/common/routed_slew.tcl,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
+$(eval $(call port_stage,9_repair,$(PORT)/9_grt.odb,,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
 $(eval $(call port_stage,10_drt,$(PORT)/9_repair.odb,,STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1))
 # The ECO reads the routed database's extraction, written in a session of
 # its own, since the extraction drops the router's patches from the

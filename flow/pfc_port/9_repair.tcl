@@ -1,8 +1,7 @@
-# Port partition repair on the global route's estimate, the changed nets
-# routed again, and antenna diodes
+# Port partition setup and hold repair on the global route's estimate, the
+# changed nets routed again, and antenna diodes
 
 source $::env(FLOW_DIR)/common/stage.tcl
-source $::env(FLOW_DIR)/common/routed_slew.tcl
 
 set reports $::env(STAGE_REPORTS)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -15,17 +14,13 @@ set_propagated_clock [all_clocks]
 # with 490 pins over the slew limit and -167.4 ps of setup at extraction
 # (design review C23). So the repair works on the routed estimate.
 #
-# It does so in this session, which has no global routes, from the SPEF
-# that the global-route stage wrote of its estimate, read over a placement
-# estimate as the post-route ECO reads its extraction: untouched nets keep
-# the routed figures and the nets that the repair changes take the
-# placement estimate. In a session that holds the routes, the resizer sends
-# every changed net through the router's incremental 3D maze route, which
-# failed with GRT-0183 on the first iteration of repair_design (runs
-# pfc_port-22 and pfc_port-26); with the routes' estimate kept as the source
-# but the router not called, it estimated changed nets from routes that no
-# longer reached their pins (EST-0026), and its setup repair made no
-# progress (pfc_port-26, first try).
+# The resizer works from the SPEF that the global-route stage wrote of its
+# estimate, read over a placement estimate as the post-route ECO reads its
+# extraction, so untouched nets keep the routed figures and changed nets
+# take the placement estimate. With the routes' estimate as its source, the
+# resizer sends every changed net through the router's incremental 3D maze
+# route, which failed with GRT-0183 on the first iteration of repair_design
+# (runs pfc_port-22 and pfc_port-26).
 set summary [open $reports/repair_summary.txt w]
 fconfigure $summary -buffering line
 estimate_parasitics -placement
@@ -52,10 +47,11 @@ set_placement_padding -global -left 1 -right 1
 # The SRAM clock buffers beside the pins stand fixed without padding (see the
 # clock-tree stage), and padding is not kept in the database.
 set_placement_padding -instances [get_cells sram_clock_buffer_*] -left 0 -right 0
-repair_design -max_wire_length $max_wire_length
-# the nets whose routed wire takes their loads over the slew limit, which
-# repair_design does not see (routed_slew.tcl)
-repair_routed_slew $summary "routed slew"
+# Setup and hold only. The slew repairs wait for the ECO on the extraction:
+# here, in run pfc_port-27, their 144 buffers and repeaters went onto long
+# read-data nets at the bank channels' mouths, whose pins the detailed
+# router could not reach cleanly (1,346 markers after 12 passes, at the
+# channel beside g_bank[5].u_low).
 repair_timing -setup -setup_margin $setup_margin(grt)
 set before [hold_buffer_count]
 repair_hold $hold_margin
