@@ -1582,6 +1582,11 @@ module sulmona_pfc_tb;
     end
   endtask
 
+  // The tasks of the test sequence that wait are compiled as functions of their own
+  // (no_inline_task), because inlined they made one C++ function of 10 MB that took about ten
+  // minutes to compile. Verilator reports them as IMPURE, since they use the bench's variables.
+  // verilator lint_off IMPURE
+
   // AXI4-Lite master, aligned to ctrl_phase: it changes its outputs only just after a ctrl_clk edge.
   // Every access goes through one server process, so the protocol code exists once.
 
@@ -1606,6 +1611,7 @@ module sulmona_pfc_tb;
   bit          axi_result_done [64];
 
   task automatic ctrl_cycle(int epoch);
+    /*verilator no_inline_task*/
     int guard;
     guard = 0;
     do begin
@@ -1727,6 +1733,7 @@ module sulmona_pfc_tb;
 
   task automatic axi_access(int kind, logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
                             output logic [31:0] read_data, output logic [1:0] response, output bit done);
+    /*verilator no_inline_task*/
     axi_request_t request;
     int id;
     id = axi_next_id;
@@ -1749,6 +1756,7 @@ module sulmona_pfc_tb;
   endfunction
 
   task automatic write_reg(logic [15:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    /*verilator no_inline_task*/
     logic [31:0] unused;
     logic [1:0] response;
     bit done;
@@ -1758,6 +1766,7 @@ module sulmona_pfc_tb;
   endtask
 
   task automatic read_reg(logic [15:0] address, output logic [31:0] data);
+    /*verilator no_inline_task*/
     logic [1:0] response;
     bit done;
     axi_access(AXI_READ, address, '0, '0, data, response, done);
@@ -1769,6 +1778,7 @@ module sulmona_pfc_tb;
 
   // String arguments of a task that waits are shared between processes in Verilator 5, so callers pass none.
   task automatic expect_reg(logic [15:0] address, logic [31:0] want);
+    /*verilator no_inline_task*/
     logic [31:0] data;
     read_reg(address, data);
     if (data !== want)
@@ -1807,6 +1817,7 @@ module sulmona_pfc_tb;
   // Register writes that keep the mirror up to date
 
   task automatic set_port(int k, logic [11:0] offset, int value);
+    /*verilator no_inline_task*/
     write_reg(port_addr(k, offset), 32'(value));
     case (offset)
       PORT_CTRL: cfg_rx_enable[k] = value[0];
@@ -1818,6 +1829,7 @@ module sulmona_pfc_tb;
   endtask
 
   task automatic set_prio(int k, int q, logic [11:0] offset, int value);
+    /*verilator no_inline_task*/
     if (offset == REFRESH || offset == PAUSE_TIME)
       check_refresh_rate(k, q);
     write_reg(prio_addr(k, q, offset), 32'(value));
@@ -1836,6 +1848,7 @@ module sulmona_pfc_tb;
   // Credits are loaded while the fabric holds its returns for that priority, since a return in the
   // same cycle as the write is lost.
   task automatic load_credit(int k, int q, int cells);
+    /*verilator no_inline_task*/
     bit returning;
     returning = fabric_returns[k][q];
     fabric_returns[k][q] = 1'b0;
@@ -1850,6 +1863,7 @@ module sulmona_pfc_tb;
   endtask
 
   task automatic set_quantum(int q, int bytes);
+    /*verilator no_inline_task*/
     write_reg(quantum_addr(q), 32'(bytes));
     cfg_quantum[q] = bytes & 16'hFFFF;
   endtask
@@ -1868,6 +1882,7 @@ module sulmona_pfc_tb;
   endfunction
 
   task automatic set_quanta_period(int value);
+    /*verilator no_inline_task*/
     for (int k = 0; k < PORTS; k++)
       for (int q = 0; q < PRIOS; q++)
         check_refresh_rate(k, q);
@@ -1897,10 +1912,12 @@ module sulmona_pfc_tb;
   endtask
 
   task automatic wait_cycles(int count);
+    /*verilator no_inline_task*/
     repeat (count) @(negedge clk);
   endtask
 
   task automatic wait_sent(int k, int limit = 200000);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (!generator_idle(k)) begin
@@ -1924,6 +1941,7 @@ module sulmona_pfc_tb;
 
   // Wait until every frame that must pass has left the port and the port is quiet.
   task automatic drain(int k, int limit = 60000);
+    /*verilator no_inline_task*/
     int waited;
     wait_sent(k);
     waited = 0;
@@ -1938,6 +1956,7 @@ module sulmona_pfc_tb;
 
   // The port holds nothing: registers at their idle values, and the model in step again.
   task automatic check_empty(int k, bit counters);
+    /*verilator no_inline_task*/
     logic [31:0] data;
     expect_reg(port_addr(k, FREE_CELLS), CELLS);
     for (int q = 0; q < PRIOS; q++) begin
@@ -1969,6 +1988,7 @@ module sulmona_pfc_tb;
   endtask
 
   task automatic check_counters(int k);
+    /*verilator no_inline_task*/
     for (int q = 0; q < PRIOS; q++) begin
       expect_reg(prio_addr(k, q, TX_FRAMES), 32'(n_released[k][q]));
       expect_reg(prio_addr(k, q, RX_FRAMES), 32'(n_delivered[k][q]));
@@ -1981,6 +2001,7 @@ module sulmona_pfc_tb;
   endtask
 
   task automatic check_occupancy(int k, int q, int occupancy, int headroom_used);
+    /*verilator no_inline_task*/
     expect_reg(prio_addr(k, q, OCCUPANCY), {6'd0, 10'(headroom_used), 6'd0, 10'(occupancy)});
     if (m_sync[k] && (m_occ[k][q] != occupancy || m_headroom_used[k][q] != headroom_used))
       fail($sformatf("bench model of port %0d priority %0d holds %0d/%0d cells, the test expects %0d/%0d",
@@ -1988,6 +2009,7 @@ module sulmona_pfc_tb;
   endtask
 
   task automatic check_model_registers(int k);
+    /*verilator no_inline_task*/
     int free_cells;
     if (!m_sync[k])
       fail($sformatf("port %0d: the bench lost step with admission, so its counts cannot be checked", k));
@@ -2012,10 +2034,12 @@ module sulmona_pfc_tb;
   endfunction
 
   task automatic check_credit(int k, int q);
+    /*verilator no_inline_task*/
     expect_reg(credit_addr(k, q), {15'd0, credit_enabled[k][q], 6'd0, 10'(credit_count[k][q])});
   endtask
 
   task automatic check_interrupts(int k);
+    /*verilator no_inline_task*/
     logic [9:0] status;
     status = m_int_status[k];
     expect_reg(port_addr(k, INT_STATUS), {22'd0, status});
@@ -2028,6 +2052,7 @@ module sulmona_pfc_tb;
   endfunction
 
   task automatic open_window(int length);
+    /*verilator no_inline_task*/
     for (int k = 0; k < PORTS; k++) begin
       rx_window_beats[k] = 0;
       tx_window_beats[k] = 0;
@@ -2045,6 +2070,7 @@ module sulmona_pfc_tb;
   // Start of every run
 
   task automatic power_up();
+    /*verilator no_inline_task*/
     reset_model(1'b1);
     last_phase = 1'b0;
     // inputs at random before the first reset
@@ -2081,6 +2107,7 @@ module sulmona_pfc_tb;
   endtask
 
   task automatic finish_run();
+    /*verilator no_inline_task*/
     finishing = 1'b1;
     for (int k = 0; k < PORTS; k++)
       for (int q = 0; q < PRIOS; q++)

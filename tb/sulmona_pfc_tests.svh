@@ -3,6 +3,7 @@
   int running = 0;
 
   task automatic wait_running();
+    /*verilator no_inline_task*/
     while (running > 0)
       @(negedge clk);
   endtask
@@ -14,6 +15,7 @@
   endtask
 
   task automatic drain_all(bit counters);
+    /*verilator no_inline_task*/
     for (int k = 0; k < PORTS; k++)
       drain(k);
     for (int k = 0; k < PORTS; k++)
@@ -23,6 +25,7 @@
 
   // Once the fabric has handed every cell back, each count is what was loaded.
   task automatic check_all_credits();
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     for (int k = 0; k < PORTS; k++)
@@ -64,6 +67,7 @@
 
   // Workload: every port at full rate with every frame size
   task automatic test_workload();
+    /*verilator no_inline_task*/
     int prios [PORTS][$];
     int sizes [$];
     int window;
@@ -109,6 +113,7 @@
   // Pause: each lossless priority in turn backs up with no credits and must send XOFF in time.
   // Even priorities return to XON through the hysteresis, odd ones only at their guaranteed minimum.
   task automatic pause_port(int k);
+    /*verilator no_inline_task*/
     int sizes [4];
     sizes = '{129, 300, 65, 700};
     set_port(k, LOSSLESS, 8'hFF);
@@ -156,6 +161,7 @@
   endtask
 
   task automatic check_prio_registers(int k, int q);
+    /*verilator no_inline_task*/
     int free_cells;
     if (!m_sync[k])
       fail($sformatf("port %0d: the bench lost step with admission, so its counts cannot be checked", k));
@@ -170,6 +176,7 @@
 
   // One priority has drained: fewer reads than check_empty, and the model in step again.
   task automatic check_drained(int k, int q);
+    /*verilator no_inline_task*/
     expect_reg(port_addr(k, FREE_CELLS), CELLS);
     expect_reg(prio_addr(k, q, OCCUPANCY), 0);
     expect_reg(port_addr(k, PAUSE_STATE), 0);
@@ -192,6 +199,7 @@
   endtask
 
   task automatic test_pause();
+    /*verilator no_inline_task*/
     for (int k = 0; k < PORTS; k++) begin
       running++;
       fork
@@ -211,12 +219,14 @@
 
   // Admission at each of its limits. Every port runs every phase on priorities of its own.
   task automatic check_counts_of(int k, int q);
+    /*verilator no_inline_task*/
     expect_reg(prio_addr(k, q, RX_FRAMES), 32'(n_delivered[k][q]));
     expect_reg(prio_addr(k, q, TX_FRAMES), 32'(n_released[k][q]));
     expect_reg(prio_addr(k, q, DROP_FRAMES), 32'(n_sent[k][q] - n_delivered[k][q]));
   endtask
 
   task automatic admission_phase(int k, int phase);
+    /*verilator no_inline_task*/
     int a;
     int b;
     int c;
@@ -444,6 +454,7 @@
 
   // A core reset between phases puts every register back, which is itself checked.
   task automatic test_admission();
+    /*verilator no_inline_task*/
     for (int phase = 0; phase < 8; phase++) begin
       for (int k = 0; k < PORTS; k++) begin
         running++;
@@ -465,6 +476,7 @@
 
   // Refresh, watchdog and its interrupt. Every port runs every phase on priorities of its own.
   task automatic watchdog_phase(int k, int phase);
+    /*verilator no_inline_task*/
     int a;
     int b;
     int c;
@@ -644,6 +656,7 @@
   endtask
 
   task automatic hold_request(int k, int cycles);
+    /*verilator no_inline_task*/
     pause_hold[k] = 1'b1;
     while (!pause_req_valid[k])
       @(negedge clk);
@@ -653,6 +666,7 @@
 
   // A second XOFF starts the watchdog from zero, so the quanta of the first one must not count.
   task automatic watchdog_restart(int k, int q);
+    /*verilator no_inline_task*/
     set_port(k, LOSSLESS, cfg_lossless[k] | 8'(1 << q));
     set_prio(k, q, GMIN, 4);
     set_prio(k, q, WATCHDOG, 150);
@@ -679,6 +693,7 @@
   endtask
 
   task automatic wait_request(int k, int q, bit xoff, int limit);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (d_xoff[k][q] != xoff && waited < limit) begin
@@ -702,6 +717,7 @@
   bit irq_checked = 1'b1;
 
   task automatic test_watchdog();
+    /*verilator no_inline_task*/
     for (int phase = 0; phase < 3; phase++) begin
       if (phase != 1)
         set_quanta_period(32'h0001_8000);
@@ -749,6 +765,7 @@
   endfunction
 
   task automatic shares_phase(int k, int length, int frames, int window, real tolerance);
+    /*verilator no_inline_task*/
     longint start [4];
     longint total;
     set_port(k, SHARED_SIZE, 0);
@@ -785,6 +802,7 @@
 
   // R2: one priority runs out of credits while another keeps draining
   task automatic withheld_phase(int k);
+    /*verilator no_inline_task*/
     int held;
     int open;
     held = (k + 3) % PRIOS;
@@ -810,6 +828,7 @@
   endtask
 
   task automatic zero_credit_phase(int k);
+    /*verilator no_inline_task*/
     int zero;
     int full;
     zero = (k + 2) % PRIOS;
@@ -847,6 +866,7 @@
   // With quanta far above what a grant uses, a second grant of one priority is taken on returned
   // credits while the first still runs, and both hand most of their bytes back to the deficit.
   task automatic large_quantum_phase(int k);
+    /*verilator no_inline_task*/
     int q;
     int waited;
     q = (k + 4) % PRIOS;
@@ -878,6 +898,7 @@
   endtask
 
   task automatic scheduler_phase(int k, int phase);
+    /*verilator no_inline_task*/
     case (phase)
       0: shares_phase(k, 128, 100, 1600, 0.04);
       1: shares_phase(k, 1518, 16, 3000, 0.07);
@@ -902,6 +923,7 @@
   // A priority without a grant outstanding takes the second grant with fewer than 16 credits,
   // so its frame follows the running one with no idle cycle between them.
   task automatic watch_gap(int k, int beats);
+    /*verilator no_inline_task*/
     int idle;
     while (!fab_tx_valid[k])
       @(negedge clk);
@@ -919,6 +941,7 @@
   endtask
 
   task automatic second_grant_phase();
+    /*verilator no_inline_task*/
     for (int q = 0; q < PRIOS; q++) begin
       for (int k = 0; k < PORTS; k++) begin
         send(k, q ^ 1, 4000);
@@ -947,6 +970,7 @@
   endtask
 
   task automatic test_scheduler();
+    /*verilator no_inline_task*/
     second_grant_phase();
     for (int phase = 0; phase < 7; phase++) begin
       for (int q = 0; q < PRIOS; q++)
@@ -990,6 +1014,7 @@
 
   // A priority starts a frame at most every three cycles, so frames of three beats still leave back to back.
   task automatic three_beat_frames(int k, int q);
+    /*verilator no_inline_task*/
     int frames;
     int base;
     int waited;
@@ -1022,6 +1047,7 @@
   // A frame can complete in the cycle in which the only frame queued before it starts. Pairs of frames,
   // the second one to twelve beats long, put that cycle at every distance from the first one's end.
   task automatic complete_at_start(int k, int q);
+    /*verilator no_inline_task*/
     for (int beats = 1; beats <= 12; beats++) begin
       send(k, q, 64);
       send(k, q, 16 * beats, 40);
@@ -1031,6 +1057,7 @@
 
   // Lets the given number of beats leave, then holds fab_tx_ready low again.
   task automatic pass_beats_then_hold(int k, int beats);
+    /*verilator no_inline_task*/
     int waited;
     pass_beats[k] = beats;
     stall_mode[k] = 4;
@@ -1047,6 +1074,7 @@
   // Waits until fab_tx_ready has been low for 50 cycles with the stage full and the bench knows
   // which beat sits behind the pin beat.
   task automatic wait_stage_full(int k);
+    /*verilator no_inline_task*/
     int waited;
     waited = 0;
     while (!(ahead_known[k] && tx_stall_run[k] >= 50) && waited < 400) begin
@@ -1060,6 +1088,7 @@
   // A cell returns to the free list once its data has been read, which can be before it leaves, so
   // during a stall FREE_CELLS is only bounded by the occupancy.
   task automatic stage_counts(int k, int q, int occupancy, int sent, int admitted, int dropped, bit held);
+    /*verilator no_inline_task*/
     logic [31:0] data;
     if (held && (!fab_tx_valid[k] || fab_tx_ready[k]))
       fail($sformatf("port %0d: no beat held on fab_tx", k));
@@ -1081,6 +1110,7 @@
   // them has left the buffer. Only the guaranteed minimum of 3 cells admits here, so every frame
   // that arrives during a stall shows whether admission sees the cells that have left.
   task automatic fabric_stall_occupancy(int k);
+    /*verilator no_inline_task*/
     int q;
     q = (k + 3) % PRIOS;
     set_port(k, SHARED_SIZE, 0);
@@ -1140,6 +1170,7 @@
 
   // R5: fab_tx_ready low for 1 to 10 cycles at every beat of a frame
   task automatic test_stalls();
+    /*verilator no_inline_task*/
     for (int k = 0; k < PORTS; k++) begin
       running++;
       fork
@@ -1197,6 +1228,7 @@
 
   // R6: link memory load with alternating priorities, then drops part way on both cell parities
   task automatic test_parity();
+    /*verilator no_inline_task*/
     for (int k = 0; k < PORTS; k++) begin
       int held;
       held = (k + 1) % PRIOS;
@@ -1268,6 +1300,7 @@
   // Resets
 
   task automatic pulse_reset(bit core, bit ctrl, int length, int release_phase = -1);
+    /*verilator no_inline_task*/
     @(negedge clk);
     if (core) begin
       rst_n = 1'b0;
@@ -1303,6 +1336,7 @@
   endtask
 
   task automatic reload_credits();
+    /*verilator no_inline_task*/
     for (int k = 0; k < PORTS; k++)
       foreach (fabric_held[k][q])
         while (fabric_held[k][q] != 0)
@@ -1311,6 +1345,7 @@
   endtask
 
   task automatic test_resets();
+    /*verilator no_inline_task*/
     logic [31:0] data;
     logic [1:0] response;
     bit done;
@@ -1433,6 +1468,7 @@
 
   // R3 and R4: a reset of either domain in every cycle of an access to port 7
   task automatic test_bridge();
+    /*verilator no_inline_task*/
     logic [15:0] target;
     logic [15:0] other;
     int depth;
@@ -1491,6 +1527,7 @@
 
   // Register map
   task automatic check_field(logic [15:0] address, logic [31:0] mask, logic [31:0] reset_value);
+    /*verilator no_inline_task*/
     logic [31:0] data;
     expect_reg(address, reset_value);
     write_reg(address, 32'hFFFF_FFFF);
@@ -1524,6 +1561,7 @@
   // Every field of every port and priority: reset value, then a value of its own written through
   // some of its byte lanes, read back after all are written.
   task automatic register_sweep();
+    /*verilator no_inline_task*/
     logic [15:0] port_fields [5];
     logic [31:0] port_masks [5];
     logic [31:0] port_resets [5];
@@ -1599,6 +1637,7 @@
   endfunction
 
   task automatic test_registers();
+    /*verilator no_inline_task*/
     logic [31:0] data;
     logic [1:0] response;
     bit done;
@@ -1778,6 +1817,7 @@
 
   // Random traffic, stalls, credits and pause handshakes at once
   task automatic test_random();
+    /*verilator no_inline_task*/
     int prios [$];
     prios = '{0, 1, 2, 3, 4, 5, 6, 7};
     pause_ready_percent = 70;
