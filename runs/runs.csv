@@ -53,3 +53,4 @@ sulmona_pfc-13,34a3365 + 6c8d6a3 ECO (RTL f053ae1),sulmona_pfc,detailed route + 
 sulmona_pfc-14,edcd2e8 (ECO of sulmona_pfc-13; RTL f053ae1),sulmona_pfc,slow-corner ECO on sulmona_pfc-13 + final extraction + partial sign-off,-38.2,-261.8,2.8,0,0,,"on pfc_port-24 views: 10_eco_slow 2,456 s on 7 threads, 34 nets, 0 markers; signoff --only slack,clocks,electrical: setup -39.9 ps (8 endpoints), hold -1.6 ps FF, 178 slew pins SS (271), clock slew 63.9 ps TT on 2 pins; repair_design blind to routed slew degradation; six leaf repeaters misnamed"
 pfc_port-26,64d5de1 (RTL 0eb6bd7; stages to 8_cts from pfc_port-24),pfc_port,global route + repair on its estimate; detailed route cut off,-48.4,-2792.5,0.2,,,,"9_repair in a stage of its own from the route's SPEF: 42 nets split and 23 drivers sized for routed slew, 111 hold buffers; second route -48.4 ps SS, +0.2 ps hold FF, 205 slew pins (244 before); worst setup fab_tx_ready into the fab_tx_data enables; detailed route cut off by a machine shutdown in its first iteration"
 ci-01,54859dc + lanes,both,landing checks timed in parts,,,,,,,"top mutants 1,788 s alone at -j 6 (2,875 s in CI at -j 7); each bench build about 600 s, mostly one compile of the testbench; flow through 7_dpl 1,269 s at 2 threads; coverage 672 s and benches 640 s at -j 2; whole CI in lanes not timed, about 30 min expected"
+bench-04,1cd7540 (RTL f053ae1),both,testbench build with bench coverage and mutants at -j 1,,,,,,,"test sequence's waiting tasks out of line (no_inline_task): C++ compile 1,195 -> 90 s, top bench 1,232 -> 122 s, partition bench 133 s, coverage 141 s (1,535/1,535 lines, 595/595 branches); bench lines unchanged (108.84 and 108.82 Gb/s, pause 6 cycles); mutants 28/30 and 17/20 in 5,407 s, 104 unproved where ci-01 proved it equivalent; old testbench on the same mutants gives every verdict the same"

@@ -43,9 +43,9 @@ done
 # lanes
 # Each lane runs in the background on a fixed number of threads, 15 in all,
 # and writes its verdicts to a file of its own. The top's bench, coverage and
-# mutants are separate signoff runs, since each builds the bench for about
-# ten minutes, and within one run a build holds four threads and a third
-# build waits for one of the first two to end.
+# mutants are separate signoff runs, since each builds the bench, and within
+# one run a build holds four threads and a third build waits for one of the
+# first two to end.
 declare -A lane_pids lane_steps
 lane() {
   local name=$1 steps=$2

@@ -170,12 +170,13 @@ run records give the figures and causes in full.
   bridge, which the top's sign-off does not list. The difference has not
   been traced.
 - CI took 50 minutes from a fresh clone (commit `75fced0`) against the
-  20-minute aim. With the checks in lanes of their own (run `ci-01`) it is
-  expected to take about 30 minutes, but the whole has not been timed
-  since. The longest lane is the top's mutant run. Its Verilator build of
-  the bench spends about ten minutes compiling the testbench's tasks in one
-  compiler process, and the mutants then take about 19 minutes at `-j 6`,
-  mostly in the proofs of four survivors and five equivalent mutants.
+  20-minute aim. With the checks in lanes of their own (run `ci-01`) it was
+  expected to take about 30 minutes, with about ten minutes of each lane
+  spent building the bench. Since run `bench-04` the bench builds in about
+  100 s on one thread, but the whole has not been timed again. The longest
+  lane is the top's mutant run, whose mutants take about 19 minutes at
+  `-j 6`, mostly in the proofs of four survivors and five equivalent
+  mutants.
 
 ## Running it
 
@@ -245,7 +246,7 @@ to a cache folder (`ln -s /path/to/cache build`).
 | Step | Time | Measured in |
 |---|---|---|
 | `make ci` from a fresh clone | 50 min before the lanes, not yet timed with them | commit `75fced0`, run `ci-01` |
-| Verilator build of the bench | about 10 min at 2 threads or more, 19 min at 1 | run `ci-01` |
+| Verilator build of the bench | about 100 s at 1 thread (10 s verilation, 90 s compile) | run `bench-04` |
 | Partition, global placement to the final stage | 101 min on 8 threads, detailed route on 14 | run `pfc_port-22` |
 | Top, synthesis to detailed route | 87 min on 8 threads | run `sulmona_pfc-10` |
 | Partition sign-off run | 49 and 50 min, beside the top's build | sign-off runs of `pfc_port-22` |
