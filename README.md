@@ -16,7 +16,7 @@ Close-ups of the strip's centre show its cells by unit
 ([runs/sulmona_pfc_centre_units.png](runs/sulmona_pfc_centre_units.png)) and
 its wires by metal group
 ([runs/sulmona_pfc_centre_metals.png](runs/sulmona_pfc_centre_metals.png)).
-The partition of run `pfc_port-24`, with its SRAM tiers north and south and
+The partition of run `pfc_port-27`, with its SRAM tiers north and south and
 the middle band between them, is drawn by unit with its clock tree in
 [runs/pfc_port_units.png](runs/pfc_port_units.png) and by metal group in
 [runs/pfc_port_metals.png](runs/pfc_port_metals.png). The pictures are
