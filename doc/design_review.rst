@@ -595,7 +595,19 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        Steiner estimate; run sulmona_pfc-14), and the read-data path met at
        the second route's estimate (+3.4 ps); the route still reads 205 slew
        pins, led by write-data nets that the router detours round the row of
-       channel mouths (76.5 fF of wire on a net 102 um across).
+       channel mouths (76.5 fF of wire on a net 102 um across). In run pfc_port-27 a second full route after the
+       repair moved nets that it had not touched (a read-data net up a bank
+       channel from 23 to 52 fF) and read -60.9 ps against the repair's
+       -16.8 ps, so the stage now routes only the changed nets again. Its
+       slew repairs (144 repeaters and split buffers on long nets up the
+       channels) then stalled the detailed route at the channel mouths
+       (1,346 markers after 12 passes), so the stage repairs setup and hold
+       only and the slew repair is left to the ECO on the extraction. The
+       design reached detailed routing at -17.8 ps with hold met, and the
+       extraction read -118.8 ps (-167.4 ps in pfc_port-24), led by a
+       placement repeater whose routed net beside the channel mouths carries
+       63.8 fF; the difference between the global route and the extraction
+       is still about 100 ps.
    * - C24
      - The partition's region feeds took 17 delay stages in run
        pfc_port-22 (nine on the north band's feed, five on the north

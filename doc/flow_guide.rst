@@ -24,9 +24,8 @@ Partition stages
 Each stage writes ``build/pfc_port/<stage>.odb``, a log and a ``.time`` file
 in ``logs/``, and its summaries in ``reports/``. The times below come from
 run pfc_port-22 on 8 threads (its detailed route on 14, with nothing else
-running) and from run pfc_port-23 on 4 threads, whose logs record the stages
-up to the clock tree. Run pfc_port-22 started from the floorplan, so its
-synthesis time is taken from run pfc_port-19.
+running) and from run pfc_port-27 on 14 threads. Run pfc_port-22 started
+from the floorplan, so its synthesis time is taken from run pfc_port-19.
 
 .. list-table::
    :header-rows: 1
@@ -36,99 +35,98 @@ synthesis time is taken from run pfc_port-19.
      - Reads
      - Does and writes
      - pfc_port-22
-     - pfc_port-23
+     - pfc_port-27, 14 threads
    * - 1_synth
      - RTL of the design list, constraints, synthesis settings, don't-use
        list
      - Yosys mapping at the slow corner, without the platform's adder map
        or ABC. Writes the netlist and ``1_synth.odb``.
      - 114 s (pfc_port-19, 4 threads)
-     - 126 s
+     - 138 s
    * - 2_floorplan
      - ``1_synth.odb``
      - Outline from the netlist's area at 54%, macro tiers, soft keep-outs
        over the bank channels, pins on M5, taps.
      - 8 s
-     - 9 s
+     - 11 s
    * - 3_pdn
      - ``2_floorplan.odb``
      - M1 and M2 rails, M5 and M6 straps, the macro grid.
      - 66 s
-     - 69 s
+     - 82 s
    * - 4_scan
      - ``3_pdn.odb``
      - Each ``DFFHQN`` rebuilt as the ``SDFH`` of the same drive and
        threshold voltage.
      - 12 s
-     - 13 s
+     - 14 s
    * - 5_gpl
      - ``4_scan.odb``
      - Write-data buffers per bank channel, held at the channel mouths, then
        global placement.
      - 396 s
-     - 429 s
+     - 549 s
    * - 6_stitch
      - ``5_gpl.odb``
      - Four chains by location, and the chain report.
      - 69 s
-     - 77 s
+     - 94 s
    * - 7_dpl
      - ``6_stitch.odb``
      - Ties, port buffers, the ``scan_en`` tree, legalization, setup repair
        at the placement margin.
      - 305 s
-     - 297 s
+     - 240 s
    * - 8_cts
      - ``7_dpl.odb``
      - Tier crossing, one tree per band and tier, SRAM branch, boundary
        branches, setup repair at the tree margin, hold repair.
      - 1,428 s
-     - 1,198 s
+     - 1,102 s
    * - 9_grt
      - ``8_cts.odb``
      - Resistance-aware global route; its estimate written as one SPEF a
        corner beside the database.
      - 1,262 s (with the antenna repair, before 9_repair existed)
-     - not recorded
+     - 1,278 s
    * - 9_repair
      - ``9_grt.odb`` and its SPEF files
-     - Repair on the routed estimate read from the SPEF (slew, routed slew,
-       setup, hold), legalization, an incremental global route of the
-       changed nets, antenna diodes.
-     - about 11 min on 1 thread (run pfc_port-27)
-     - not recorded
+     - Setup and hold repair on the routed estimate read from the SPEF,
+       legalization, an incremental global route of the changed nets,
+       antenna diodes.
+     - not in the flow then
+     - 109 s
    * - 10_drt
      - ``9_repair.odb``
      - Fill and decap, a via blockage inside the macros, detailed route.
      - 2,557 s on 14 threads
-     - not reached
+     - 4,272 s
    * - 10_eco
      - ``10_drt.odb``, its SPEF from ``extract.tcl`` (``10_eco_in.spef``)
      - Delay stages for early boundary groups, repair against the
        extraction, the new cells legalized with every other cell locked,
        the changed nets routed again.
      - 3,980 s on 8 threads (run pfc_port-25)
-     - not reached
+     - not run
    * - final
      - ``10_drt.odb``, or ``10_eco.odb`` with ``PORT_FINAL_FROM``
      - Final database, DEF, netlist, one SPEF for all corners, the abstract
        LEF with its supply straps cut into pieces.
      - 113 s
-     - not reached
+     - 93 s
    * - views
      - final database and SPEF, constraints without the clock's driving
        cell
      - Liberty and mean register insertion for the slow, typical and fast
        corners, one corner a session.
      - not recorded
-     - not reached
+     - not recorded
    * - gds
      - final DEF
      - ``final.gds`` through KLayout, with the kit's cell layouts and the
        SRAMs as empty cells.
      - not recorded
-     - not reached
-
+     - not recorded
 The stage times of pfc_port-22 add up to about 1 hour 45 minutes from the
 floorplan to the final stage. Run pfc_port-23 took 1,085 s for its global
 route on 4 threads, 3,442 s for its detailed route on 10 threads (about
