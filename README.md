@@ -25,39 +25,32 @@ drawn by `flow/common/render_units.py` from the final databases.
 ## Targets and measured results
 
 **The design is not signed off.** Neither level has given SIGNOFF PASS. The
-partition's latest sign-off run (on the final database of `pfc_port-24`)
-ended SIGNOFF OPEN with 25 checks passed and routing, slack and electrical
-open, and the top's (`sulmona_pfc-13`) ended SIGNOFF OPEN with 26
-passed and slack, clocks, electrical and the partition's verdict open.
+partition's latest sign-off run, on the final database of `pfc_port-27`,
+had LVS (one short), slack and electrical open when this was written, with
+its gate simulation, mutants, coverage, power, IR drop, DRC and routing
+checks still running, and the top's (`sulmona_pfc-13`, on the views of
+`pfc_port-24`) ended SIGNOFF OPEN with 26 checks passed and slack, clocks,
+electrical and the partition's verdict open.
 
-Run `pfc_port-24` rebuilt the partition from synthesis with the read-bank
-select registers on a clock branch of their own. Its record,
-[runs/pfc_port-24-select-branch.rst](runs/pfc_port-24-select-branch.rst),
-gives the stages and the first ECO tries. Run `pfc_port-25`
-([runs/pfc_port-25-eco.rst](runs/pfc_port-25-eco.rst)) is the first
-complete ECO on its routed database: the route converged to 2 markers,
-but the repair's new channel nets detoured among the fixed wires and the
-extraction read -2,540 ps, so the partition's final database still comes
-from the detailed route of `pfc_port-24`.
-
-The partition's figures come from run `pfc_port-24` (flow of commit
-`ab94e32`, RTL frozen at `0eb6bd7`) and its sign-off
-([runs/pfc_port-24-signoff.rst](runs/pfc_port-24-signoff.rst)). The top's come from
-run `sulmona_pfc-13` (flow of `34a3365` to the detailed route and
+The partition's figures come from run `pfc_port-27` (flow of commit
+`cdc517e`, RTL frozen at `0eb6bd7`) and its sign-off
+([runs/pfc_port-27-rebuild.rst](runs/pfc_port-27-rebuild.rst)). The top's
+come from run `sulmona_pfc-13` (flow of `34a3365` to the detailed route and
 `6c8d6a3` for its fast-corner ECO, RTL with the fabric slice `f053ae1`, on
 the final views of `pfc_port-24`) and its sign-off run
-([runs/sulmona_pfc-13-eco.rst](runs/sulmona_pfc-13-eco.rst)). The project's own checks
-come from runs `checks-06` and `checks-07`, the testbench figures from run
-`bench-03` on the RTL with the fabric slice (commit `f053ae1`). Each row
-names its run.
+([runs/sulmona_pfc-13-eco.rst](runs/sulmona_pfc-13-eco.rst)), with the
+slow-corner ECO of run `sulmona_pfc-14`. The project's own checks come from
+runs `checks-06` to `checks-08`, the testbench figures from run `bench-03`
+on the RTL with the fabric slice (commit `f053ae1`). Each row names its run,
+and the run records in `runs/` tell how each figure came about.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
 | Receive rate, slowest port | at least 108.7 Gb/s | 108.84 Gb/s | bench run `workload` on the RTL with the fabric slice (run `bench-03`) |
 | Transmit rate, slowest port | at least 108.7 Gb/s | 108.82 Gb/s | bench run `workload` on the RTL with the fabric slice (run `bench-03`) |
 | Pause request latency | at most 6 cycles | 6 cycles | bench run `pause` (run `bench-03`) |
-| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -167.4 ps (354 endpoints), outputs -31.0 ps; top -39.9 ps (19 endpoints, the pause-ready inputs), fabric outputs met | sign-off runs `pfc_port-24`, `sulmona_pfc-13` |
-| Hold at SS and FF | no negative slack | partition -7.6 ps at FF on 12 paths into scan inputs; top -1.6 ps at FF on one register-pipe scan path after the fast-corner ECO (-15.1 ps on 101 endpoints in `sulmona_pfc-12`) | sign-off runs `pfc_port-24`, `sulmona_pfc-13` |
+| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -118.8 ps (338 endpoints), outputs -42.5 ps (2 endpoints); top -39.9 ps (19 endpoints, the pause-ready inputs), fabric outputs met | sign-off runs `pfc_port-27`, `sulmona_pfc-13` |
+| Hold at SS and FF | no negative slack | partition -9.6 ps at FF on 8 MAC receive input paths; top -1.6 ps at FF on one register-pipe scan path after the fast-corner ECO (-15.1 ps on 101 endpoints in `sulmona_pfc-12`) | sign-off runs `pfc_port-27`, `sulmona_pfc-13` |
 | Static IR drop, top | 1.7% per rail | VDD 0.56%, VSS 0.54% (3.92% in `sulmona_pfc-10`) | sign-off run `sulmona_pfc-13` |
 | Insertion delay | 595 ps core, 714 ps control | flat, extracted, SS: core_clk up to 765.7 ps, ctrl_clk 778.4 ps | `make check-clock` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
 | Skew per domain | at most 100 ps | flat, extracted, SS: core_clk 117.8 ps (trunk 27.9, partition 80.1), ctrl_clk 2.6 ps | `make check-clock` (run `checks-07`) |
@@ -122,37 +115,28 @@ stays at 512 cells.
 Each of these misses stands in `signoff/pending` with its figure, and the
 run records give the figures and causes in full.
 
-- Partition setup (-167.4 ps), hold (-7.6 ps into scan inputs), slew
-  (490 pins) and three outputs (-31.0 ps), run `pfc_port-24`. The read
-  select registers' own clock branch cut the worst path's skew from 67 ps
-  to 23 ps; the rest is placement-stage buffers that nothing resized, on
-  nets that the router detoured (the worst path's last BUFx2 drives 254 um
-  of wire on a net 140 um across; 214 nets carry more than twice their
-  half perimeter plus 20 um). The ECO on the routed database repaired the
-  estimate to -48.8 ps and its route now converges, but its new buffers'
-  nets in the write-data channel, routed among fixed wires, detoured
-  further (560 um on a net 10 um across) and the extraction read
-  -2,540 ps (run `pfc_port-25`, C23). The repair belongs before the
-  detailed route, with an estimate that sees the channels' detours.
-- Partition routing: two router markers at one read-data pin of
-  `g_bank[2].u_low`, at the same macro edge as the five of `pfc_port-23`;
-  routing the marker nets again, and the 266 nets round them, did not
-  clear them (run `pfc_port-24`), and the ECO's route left them at the same
-  pin (run `pfc_port-25`). In `pfc_port-24` the net leaves its pin on M4,
-  climbs to M5 in the 1.2 um gap beside the macro, and at 82.8 um turns
-  back on M4 into the macro's edge to go on north on M5 over the macro. The M5 supply straps lie at the same
-  distances from `g_bank[6].u_low`, whose edge is clean, so they do not
-  single this macro out.
-- Top sign-off (run `sulmona_pfc-13`, final database from its first
-  fast-corner ECO): setup -39.9 ps on the pause-ready inputs (19
-  endpoints), budgeted from a register mean that lies later than the
-  partitions' registers (C21); hold -1.6 ps at FF on one register-pipe
-  scan path (the ECO's 102 hold buffers met the -15.1 ps of
-  `sulmona_pfc-12`); two clock pins at 63.9 ps of clock slew at TT; 271
-  slew pins at SS; and the partition's verdict. The slow-corner ECO, which
-  repairs slew on the extraction, ran its repair (TNS -484 to -262 ps, the
-  worst path unchanged) but was stopped in its route so that the session
-  could land.
+- Partition setup (-118.8 ps at SS, 338 endpoints), two `deq_done_prio`
+  outputs (-42.5 ps), hold (-9.6 ps at FF on 8 MAC receive inputs) and
+  slew (401 pins), run `pfc_port-27`. The global route met all but one
+  endpoint (-17.8 ps) with hold met, and the repair after it now routes
+  only the nets it changed, but the detailed router's wire still costs
+  about 100 ps on nets beside the bank channels' mouths (C23). The
+  post-route ECO, which repairs slew and setup on the extraction, was not
+  run on this database.
+- Partition routing and LVS: 9 router markers at the macros' read-data pin
+  edges (`g_bank[2].u_low`, `g_bank[6].u_low` and `u_high`), one of them
+  an M4 short of `g_bank[2].u_low.rdata[35]` to VDD that LVS reports. The
+  router drops onto the macros' east pin edges inside the via blockage, as
+  in `pfc_port-23` and `-24`, and routing the marker nets again did not
+  clear it there.
+- Top sign-off (run `sulmona_pfc-13`, with the slow-corner ECO of
+  `sulmona_pfc-14` and a partial sign-off on it, both on the views of
+  `pfc_port-24`): setup -39.9 ps on the pause-ready inputs (8 endpoints),
+  most of it the partition's own pause-ready path and the rest the top's
+  registers lying later than the partitions' (C21); hold -1.6 ps at FF on
+  one register-pipe scan path; two clock pins at 63.9 ps of clock slew at
+  TT; 178 slew pins at SS; and the partition's verdict. The top has not
+  yet been built on the views of `pfc_port-27`.
 - Clock insertion and skew, flat and extracted (run `checks-07` on
   `pfc_port-23` and `sulmona_pfc-12`): core_clk 765.7 ps against 595 ps
   with 117.8 ps of skew (trunk 27.9 ps, inside a partition 80.1 ps),
