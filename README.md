@@ -26,9 +26,9 @@ drawn by `flow/common/render_units.py` from the final databases.
 
 **The design is not signed off.** Neither level has given SIGNOFF PASS. The
 partition's latest sign-off run, on the final database of `pfc_port-27`,
-had LVS (one short), slack and electrical open when this was written, with
-its gate simulation, mutants, coverage, power, IR drop, DRC and routing
-checks still running, and the top's (`sulmona_pfc-13`, on the views of
+had LVS (one short), routing (9 markers), slack and electrical open when
+this was written, with DRC, IR drop, power, bench, gate simulation and
+coverage passed and its mutant check still running, and the top's (`sulmona_pfc-13`, on the views of
 `pfc_port-24`) ended SIGNOFF OPEN with 26 checks passed and slack, clocks,
 electrical and the partition's verdict open.
 
