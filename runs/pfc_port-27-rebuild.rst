@@ -155,3 +155,31 @@ pin would lengthen those internal paths by as much.
 
 The pictures ``runs/pfc_port_units.png`` and ``runs/pfc_port_metals.png``
 are drawn from the final database by ``flow/common/render_units.py``.
+
+Sign-off
+--------
+
+``signoff run signoff/pfc_port.toml -j 8 --record``, beside the top's
+placement on 6 threads, 3,244 s::
+
+  SIGNOFF FAIL pfc_port (not signed off): 24 passed; failed: lvs; open: routing, slack, electrical
+
+======================  ============================================================
+Check                   Result
+======================  ============================================================
+slack                   setup -118.8 ps at SS (338 endpoints), outputs -42.5 ps
+                        (``deq_done_prio[2]``, 2 endpoints), hold -9.6 ps at FF on
+                        ``mac_rx_data[127]`` and 7 more inputs
+electrical              401 slew pins at SS, 177 at TT, 176 at FF
+routing                 9 markers at the macros' read-data pin edges
+lvs                     one short, ``g_bank[2].u_low.rdata[35]`` to VDD on M4
+ir                      VDD 0.43%, VSS 0.39% (at most 0.8%)
+clocks                  port register skew 49.8 ps (at most 58.8 ps)
+drc, power, bench,      pass
+gatesim, coverage,
+mutants, equiv
+======================  ============================================================
+
+The LVS short is the router's marker at ``g_bank[2].u_low``. Its pending row
+went in while the run was going, which read the list at its start, so the
+verdict is FAIL rather than OPEN.

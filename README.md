@@ -26,9 +26,9 @@ drawn by `flow/common/render_units.py` from the final databases.
 
 **The design is not signed off.** Neither level has given SIGNOFF PASS. The
 partition's latest sign-off run, on the final database of `pfc_port-27`,
-had LVS (one short), routing (9 markers), slack and electrical open when
-this was written, with DRC, IR drop, power, bench, gate simulation and
-coverage passed and its mutant check still running, and the top's (`sulmona_pfc-13`, on the views of
+ended SIGNOFF FAIL with 24 checks passed, LVS failed on one short at a macro
+pin edge (the pending row for it was written while the run went on) and
+routing, slack and electrical open, and the top's (`sulmona_pfc-13`, on the views of
 `pfc_port-24`) ended SIGNOFF OPEN with 26 checks passed and slack, clocks,
 electrical and the partition's verdict open.
 
@@ -54,11 +54,11 @@ and the run records in `runs/` tell how each figure came about.
 | Static IR drop, top | 1.7% per rail | VDD 0.56%, VSS 0.54% (3.92% in `sulmona_pfc-10`) | sign-off run `sulmona_pfc-13` |
 | Insertion delay | 595 ps core, 714 ps control | flat, extracted, SS: core_clk up to 765.7 ps, ctrl_clk 778.4 ps | `make check-clock` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
 | Skew per domain | at most 100 ps | flat, extracted, SS: core_clk 117.8 ps (trunk 27.9, partition 80.1), ctrl_clk 2.6 ps | `make check-clock` (run `checks-07`) |
-| Port register skew (partition) | 5% of the period, 58.8 ps | 37.5 ps at SS, 41.9 ps at TT, none of 777 registers over | sign-off run `pfc_port-24` |
+| Port register skew (partition) | 5% of the period, 58.8 ps | 49.8 ps, none of the port registers over | sign-off run `pfc_port-27` |
 | SLVT share | at most 35% of instances | partition 5.9% of all placed cells (8.1% of logic cells), top 10.7% (20.7%) | `make check-slvt` on the final databases of `pfc_port-24` (run `checks-08`) and `sulmona_pfc-10` (run `checks-06`) |
 | Partition starting utilization | 54% | 53.9% | `make check-util` on the scan database of `pfc_port-19` |
 | Channels between partitions | at most 12 um | 10 um | top floorplan, commit `af3f189` |
-| Static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition VDD 0.42%, VSS 0.38% | sign-off run `pfc_port-24` |
+| Static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition VDD 0.43%, VSS 0.39% | sign-off run `pfc_port-27` |
 | Scan | every chain shifts | 36 chains, all 62,714 flops, on the final netlists of both routed levels | `make check-scan`, run `checks-06` |
 | Global route against OpenRCX | within 5% | total capacitance +0.2% (partition), -3.5% (top); per layer up to +33.6% (M2, partition) and +83.8% (M5, top, small totals); path delay error up to 14.1% and 21.7%: fails | `make check-correlation` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
 | Stage margins hold after routing | every path | 237 partition and 5 top endpoints lose their margin (88 and 280 in `checks-06`) | `make check-margin` (run `checks-07`) |
