@@ -182,4 +182,5 @@ mutants, equiv
 
 The LVS short is the router's marker at ``g_bank[2].u_low``. Its pending row
 went in while the run was going, which read the list at its start, so the
-verdict is FAIL rather than OPEN.
+verdict is FAIL rather than OPEN. A run of the LVS check alone afterwards
+(``--only lvs``, its own ``--out``) reads the row and ends with LVS open.
