@@ -153,14 +153,12 @@ run records give the figures and causes in full.
   the MAC receive inputs and, in shift mode, -456.6 ps on the register
   bridge, which the top's sign-off does not list. The difference has not
   been traced.
-- CI took 50 minutes from a fresh clone (commit `75fced0`) against the
-  20-minute aim. With the checks in lanes of their own (run `ci-01`) it was
-  expected to take about 30 minutes, with about ten minutes of each lane
-  spent building the bench. Since run `bench-04` the bench builds in about
-  100 s on one thread, but the whole has not been timed again. The longest
-  lane is the top's mutant run, whose mutants take about 19 minutes at
-  `-j 6`, mostly in the proofs of four survivors and five equivalent
-  mutants.
+- CI takes 24 minutes from a fresh clone (1,429 s, 13 of 13 steps passed,
+  commit `3ce42a5`, run `ci-02`) against the 20-minute aim, with the top's
+  flow running beside it on 6 threads. The partition's flow lane (1,417 s
+  on 2 threads) and the top's mutants (1,107 s on 7) now set the length,
+  and the bench, coverage and partition lanes end within six minutes, so
+  their threads would serve the flow lane better.
 
 ## Running it
 
@@ -229,7 +227,7 @@ to a cache folder (`ln -s /path/to/cache build`).
 
 | Step | Time | Measured in |
 |---|---|---|
-| `make ci` from a fresh clone | 50 min before the lanes, not yet timed with them | commit `75fced0`, run `ci-01` |
+| `make ci` from a fresh clone | 24 min, with the top's flow on 6 threads beside it | commit `3ce42a5`, run `ci-02` |
 | Verilator build of the bench | about 100 s at 1 thread (10 s verilation, 90 s compile) | run `bench-04` |
 | Partition, global placement to the final stage | 101 min on 8 threads, detailed route on 14 | run `pfc_port-22` |
 | Top, synthesis to detailed route | 87 min on 8 threads | run `sulmona_pfc-10` |
