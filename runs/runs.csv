@@ -56,3 +56,4 @@ ci-01,54859dc + lanes,both,landing checks timed in parts,,,,,,,"top mutants 1,78
 bench-04,1cd7540 (RTL f053ae1),both,testbench build with bench coverage and mutants at -j 1,,,,,,,"test sequence's waiting tasks out of line (no_inline_task): C++ compile 1,195 -> 90 s, top bench 1,232 -> 122 s, partition bench 133 s, coverage 141 s (1,535/1,535 lines, 595/595 branches); bench lines unchanged (108.84 and 108.82 Gb/s, pause 6 cycles); mutants 28/30 and 17/20 in 5,407 s, 104 unproved where ci-01 proved it equivalent; old testbench on the same mutants gives every verdict the same"
 pfc_port-27,cdc517e (RTL 0eb6bd7),pfc_port,detailed route + final extraction,-118.8,-11874.3,-2.7,0,9,,"rebuilt from synthesis: fab_tx_ready budget 800 ps, repair stage with setup and hold only and the changed nets routed incrementally; global route -17.8 ps (TNS -35.8), repaired -17.8 ps with hold met at FF on the route's estimate; first try with slew repairs stopped at 1,346 markers after 12 passes at the channel mouths; extraction -118.8 ps at SS through a placement repeater's 63.8 fF net beside the channel mouths, 401 slew pins, 9 markers at macro read-data pins"
 ci-02,3ce42a5,both,CI from a fresh clone,,,,,,,"13 of 13 steps passed in 1,429 s with the top's flow on 6 threads beside it; flow lane 1,417 s on 2 threads and mutants 1,107 s on 7 set the length; bench, coverage and partition lanes under 6 minutes after the bench build fix"
+sulmona_pfc-15,cdc517e (RTL f053ae1),sulmona_pfc,hold stages; detailed route started,-18.4,-122.1,6.0,,,,on pfc_port-27 final views: top registers 552.2 ps mean against the partitions' 555.6 ps at the tree stage; global route -19.0 ps; hold +6.0 ps at fast after 37 buffers; three clock_tap_1 leaves at 71.6 to 79.2 ps of clock slew on the tree estimate
