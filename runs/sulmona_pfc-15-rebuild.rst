@@ -20,6 +20,7 @@ Stage          Time      Result
 9_grt          1,789 s   -19.0 ps at slow, repaired -18.8 ps (TNS -124.9 ps)
 9_hold_fast    139 s     37 hold buffers, +6.0 ps hold at fast
 9_hold_slow    82 s      no buffers, setup -18.4 ps (TNS -122.1 ps)
+10_drt         2,327 s   0 violations, 14.6 GB at its peak, 9 threads
 =============  ========  ===================================================
 
 The partition's view gives a register mean of 258.6 ps behind its clock
@@ -34,3 +35,7 @@ The two-corner figures of the global-route stage for hold (-624 ps at
 fast) count the core-to-control checks with both corners loaded and are
 not used (design review C25). The hold stages, one corner each, read +6.0
 and +22.2 ps after their repair.
+
+The detailed route ended with no violations (24,891 after its first pass,
+4,313 after its second). The extraction, the two post-route ECO stages and
+the sign-off of this database were not reached in the session.

@@ -138,7 +138,8 @@ run records give the figures and causes in full.
   TT; 178 slew pins at SS; and the partition's verdict. The top's rebuild
   on the views of `pfc_port-27` (run `sulmona_pfc-15`) reached its hold
   stages at -18.4 ps of setup with hold met at both corners, and its
-  detailed route was running when this was written.
+  detailed route ended with no violations; its extraction, ECOs and
+  sign-off are still to run.
 - Clock insertion and skew, flat and extracted (run `checks-07` on
   `pfc_port-23` and `sulmona_pfc-12`): core_clk 765.7 ps against 595 ps
   with 117.8 ps of skew (trunk 27.9 ps, inside a partition 80.1 ps),
