@@ -38,7 +38,7 @@ checks-04,285468c,both,scan flush four-state and SLVT on the routed top,,,,,,,sc
 pfc_port-21,2c6da23 + 3c9fbfd + 285468c (RTL 0eb6bd7),pfc_port,detailed route + final extraction,-649.3,-248130.9,-75.5,0,13,,SRAM clock buffers beside the pins: leads 30 to 116 ps at the tree stage (C20) and hold at fast -75.5 ps (was -175.7); setup worse: launch clocks ~125 ps late at global route and long nets; V4 blockage left 13 router violations at macro pins
 pfc_port-22,ff57fac + 533a50e (RTL 0eb6bd7),pfc_port,detailed route + final extraction,-121.1,-16865.0,-6.5,0,1,,"capacitance estimate calibrated (occupancy 0.8), wires over 150 um buffered, resistance-aware global route (no repair after it: GRT-0183 in the repair): setup -649.3 -> -121.1 ps, hold at fast -6.5 ps; one router marker; tree insertion 410 ps at its estimate with 17 region feed stages (C24)"
 checks-05,ff57fac,pfc_port,bad-input cases of the netlist checks,,,,,,,"make check-cases on the legalized database of pfc_port-22: the four-state patch, two broken scan chains, SLVT everywhere and a grown netlist each fail with the expected message"
-sulmona_pfc-10,533a50e (RTL 0eb6bd7),sulmona_pfc,detailed route + final extraction,-259.8,-13140.3,-353.3,0,0,,one pass on the final views of pfc_port-22: triple-width trunk of six stages kept through global route; resistance-aware route; hold stages at each corner alone; extracted worst path a scan input whose FF hold fix broke its SS setup (C25); fabric outputs -150 ps (C22); top registers 843 ps (C21); hold figure counts core-to-control paths with both corners loaded
+sulmona_pfc-10,533a50e (RTL 0eb6bd7),sulmona_pfc,detailed route + final extraction,-259.8,-13140.3,-353.3,0,0,,"one pass on the final views of pfc_port-22: triple-width trunk of six stages kept through global route; resistance-aware route; hold stages at each corner alone; extracted worst path a scan input whose FF hold fix broke its SS setup (C25); fabric outputs -150 ps (C22); top registers 843 ps (C21); hold figure counts core-to-control paths with both corners loaded"
 checks-06,533a50e,both,own checks on the routed levels,,,,,,,"scan flush, four-state, SLVT and utilization pass on pfc_port-22 and sulmona_pfc-10; flat clock check fails (core_clk 953 ps, skew 201 ps; ctrl_clk 928 ps); correlation totals +0.6% and -1.8% after the calibration but per-layer and path errors fail; margin fails on 88 and 280 endpoints; flat timing fails (func/ss setup -174.6 ps on fabric beats, shift hold -463.3 ps on bridge paths)"
 p384-synth,2581433 (RTL 0eb6bd7; CELLS = 384 in a copy),pfc_port,synthesis (1_synth),,,,,,6645.3,"CELLS = 384: 54662 standard cells (43173 without buffers, inverters and ties) against 54386 (43095) at 512; 7127 flops at both depths; cell area 6645.3 against 6610.8 um2; an unchanged copy synthesized alongside gave the 512 count again"
 pfc_port-22-eco,533a50e,pfc_port,ECO repair on the extraction; detailed route stopped,-59.4,-4840.5,6.0,,2833,,"repair against the extraction from -121.1 ps (estimate for the new nets missing, EST-0027); full re-route at 2,833 markers after 8 iterations and 70 minutes at 10 threads, stopped; no database"
