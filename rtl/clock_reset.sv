@@ -93,9 +93,10 @@ module clock_reset (
   // so the control clock runs at the core rate and the control flops, whose
   // reset is synchronous, take it from the first core edge. The AXI outputs
   // come straight from control flops, so they are defined during the reset
-  // whatever state the divider powered up in. On release the enable toggles
-  // from that defined state, and ctrl_phase is high in every core cycle that
-  // ends on a control edge, in the reset too.
+  // whatever state the divider powered up in. The phase register loads the
+  // enable's next value rather than toggling on its own, so the two agree
+  // from the first core edge whatever their power-up or scan state, and
+  // ctrl_phase is high in every core cycle that ends on a control edge.
   logic divider_held;
   logic divider_enable;
   logic phase_q;
@@ -105,11 +106,16 @@ module clock_reset (
   always_ff @(posedge clk) begin
     if (divider_held) begin
       divider_enable <= 1'b1;
-      phase_q        <= 1'b1;
     end else begin
       divider_enable <= !divider_enable;
-      phase_q        <= !phase_q;
     end
+  end
+
+  // The copy has the same next state as the enable, so keep stops synthesis
+  // from merging the two.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    phase_q <= divider_held || !divider_enable;
   end
 
   assign ctrl_phase = phase_q;
