@@ -40,7 +40,7 @@ come from run `sulmona_pfc-13` (flow of `34a3365` to the detailed route and
 the final views of `pfc_port-24`) and its sign-off run
 ([runs/sulmona_pfc-13-eco.rst](runs/sulmona_pfc-13-eco.rst)), with the
 slow-corner ECO of run `sulmona_pfc-14`. The project's own checks come from
-runs `checks-06` to `checks-08`, the testbench figures from run `bench-03`
+runs `checks-06` to `checks-08`, on earlier layouts, the testbench figures from run `bench-03`
 on the RTL with the fabric slice (commit `f053ae1`). Each row names its run,
 and the run records in `runs/` tell how each figure came about.
 
@@ -59,7 +59,7 @@ and the run records in `runs/` tell how each figure came about.
 | Partition starting utilization | 54% | 53.9% | `make check-util` on the scan database of `pfc_port-19` |
 | Channels between partitions | at most 12 um | 10 um | top floorplan, commit `af3f189` |
 | Static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition VDD 0.43%, VSS 0.39% | sign-off run `pfc_port-27` |
-| Scan | every chain shifts | 36 chains, all 62,714 flops, on the final netlists of both routed levels | `make check-scan`, run `checks-06` |
+| Scan | every chain shifts | open: not run on the delivered design; last passed on `pfc_port-22` and `sulmona_pfc-10`, before the fabric slices (36 chains, 62,714 flops) | `make check-scan`, run `checks-06` |
 | Global route against OpenRCX | within 5% | total capacitance +0.2% (partition), -3.5% (top); per layer up to +33.6% (M2, partition) and +83.8% (M5, top, small totals); path delay error up to 14.1% and 21.7%: fails | `make check-correlation` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
 | Stage margins hold after routing | every path | 237 partition and 5 top endpoints lose their margin (88 and 280 in `checks-06`) | `make check-margin` (run `checks-07`) |
 | Size | about 207,000 instances planned | about 554,000 placed instances | run `trial-01` |
@@ -86,10 +86,9 @@ stays at 512 cells.
   and 18 of 20 control mutants (run `bench-03`); four survivors are listed
   there. The stall case `fabric_stall_occupancy` and the reset edges fail
   on the RTL before the slice.
-- The four-state reset check of the RTL and of both final netlists, the
-  scan flush through all 36 chains, the SLVT share and the partition's
-  starting utilization (run `checks-06`). Each bad input of the netlist
-  checks fails as expected (`make check-cases`, run `checks-05`).
+- The SLVT share and the partition's starting utilization (run
+  `checks-06`). Each bad input of the netlist checks fails as expected
+  (`make check-cases`, run `checks-05`).
 - The constraints of both levels in both modes, with the partition's
   `fab_tx_*` outputs budgeted against the slice. `signoff run --early`
   passes in CI on the partition's placed database and on the top's
@@ -114,6 +113,12 @@ stays at 512 cells.
 
 Each of these misses stands in `signoff/pending` with its figure, and the
 run records give the figures and causes in full.
+
+- The scan flush through every chain and the four-state reset check (RTL
+  and both final netlists) have not run on the delivered design. They last
+  passed on `pfc_port-22` and `sulmona_pfc-10` (run `checks-06`), whose top
+  has no fabric slices, and the partition's chains alone on `pfc_port-24`
+  (run `checks-08`).
 
 - Partition setup (-118.8 ps at SS, 338 endpoints), two `deq_done_prio`
   outputs (-42.5 ps), hold (-9.6 ps at FF on 8 MAC receive inputs) and
