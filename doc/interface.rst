@@ -163,7 +163,8 @@ A framing error is a beat without ``sop`` while no frame is open, a beat with
 ``sop`` while a frame is open, a beat without ``eop`` that has fewer than 16
 bytes, or a frame that grows past 9,216 bytes. Each one counts once in
 ``FRAMING_ERRORS`` and sets bit 8 of ``INT_STATUS``. The frame it hits is
-dropped whole and counts in ``FRAMING_ERRORS`` only, not in ``DROP_FRAMES``.
+dropped whole and counts in ``FRAMING_ERRORS``, not in ``DROP_FRAMES``. A
+frame that admission had already dropped counts in both.
 After a short middle beat or an oversize frame, the rest of that frame is
 discarded up to its ``eop`` with no further errors. A beat with ``sop``
 always starts a new frame, also during such a discard, and then without an
@@ -331,9 +332,9 @@ formed, an XON can reach the MAC for a priority that it is not pausing, and
 the MAC must accept it. Clearing a priority's ``LOSSLESS`` bit while it is in
 XOFF moves it to XON and sends an XON.
 
-The pause stays in force without a gap only if ``PAUSE_TIME >= max(REFRESH, 1)
-+ 2 * (R + 1)`` quanta, where ``R`` is the longest time in cycles that the MAC
-holds ``pause_req_ready`` low. Software must choose the two registers so.
+The pause stays in force without a gap if ``PAUSE_TIME >= max(REFRESH, 1) +
+2R + 3`` quanta, where ``R`` is the longest time in cycles that the MAC holds
+``pause_req_ready`` low. Software should choose the two registers so.
 
 A pause request leaves within 6 cycles of the crossing cell entering the
 block: from the rising edge on which the first beat of the cell that makes a
@@ -357,6 +358,9 @@ counts in cells. The following are kept per priority ``q``:
 * ``free_shared = max(0, SHARED_SIZE - sum of shared_used[q])``.
 * ``threshold[q] = free_shared >> SHIFT[q]``, registered, so a decision uses
   the threshold computed from the counts of the previous cycle.
+
+A decision therefore does not see a cell of another priority admitted in the
+cycle before, and the shared cells together can exceed ``SHARED_SIZE`` by one.
 
 A cell of priority ``q`` is taken by the first rule that applies:
 
@@ -627,9 +631,10 @@ as they were before the lost count.
 Register changes take effect within two cycles, except ``GMIN[q]``, which
 takes effect once priority ``q`` holds no cell, so that the shared sum stays
 exact. Software changes the admission registers (``GMIN``, ``SHARED_SIZE``,
-``HEADROOM``) only while the port is idle. The configured pools should satisfy ``sum(GMIN) + SHARED_SIZE +
-sum(HEADROOM) <= 512``. Otherwise a cell can be refused for lack of a free
-cell (rule 1).
+``HEADROOM``) only while the port is idle. The configured pools should satisfy
+``sum(GMIN) + SHARED_SIZE + sum(HEADROOM) <= 511``, one cell less than the
+buffer, because the shared cells can exceed ``SHARED_SIZE`` by one (see
+Admission). Otherwise a cell can be refused for lack of a free cell (rule 1).
 
 AXI4-Lite
 ---------
