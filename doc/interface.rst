@@ -95,7 +95,9 @@ A control reset (``ctrl_rst_n``) alone does the following:
   ``RVALID`` are low from at most 6 ``clk`` cycles after ``ctrl_rst_n`` falls
   until the reset ends.
 * An access already handed to the core domain completes there (a write takes
-  effect), but its response is discarded. After the reset ends, the slave
+  effect), but its response is discarded. A write whose handshake completes
+  before ``ctrl_rst_n`` falls has been handed over, and one whose handshake
+  completes after the fall may be lost. After the reset ends, the slave
   accepts nothing until that access is finished in the core domain, which
   takes at most 32 ``clk`` cycles. The next access then returns its own
   result.
@@ -162,9 +164,10 @@ fabric side slower than they arrive.
 A framing error is a beat without ``sop`` while no frame is open, a beat with
 ``sop`` while a frame is open, a beat without ``eop`` that has fewer than 16
 bytes, or a frame that grows past 9,216 bytes. Each one counts once in
-``FRAMING_ERRORS`` and sets bit 8 of ``INT_STATUS``. The frame it hits is
-dropped whole and counts in ``FRAMING_ERRORS``, not in ``DROP_FRAMES``. A
-frame that admission had already dropped counts in both.
+``FRAMING_ERRORS`` and sets bit 8 of ``INT_STATUS``, and a beat that is more
+than one of these counts once. The frame it hits is dropped whole and counts
+in ``FRAMING_ERRORS``, not in ``DROP_FRAMES``. A frame that admission had
+already dropped counts in both.
 After a short middle beat or an oversize frame, the rest of that frame is
 discarded up to its ``eop`` with no further errors. A beat with ``sop``
 always starts a new frame, also during such a discard, and then without an
@@ -325,7 +328,9 @@ until it is taken. Events that arise meanwhile wait for the next request,
 which can be formed on the edge that takes the previous one. An XOFF and a
 refresh due in the same cycle give one request. The refresh count of a
 priority starts when it enters XOFF and restarts only when a request with its
-XOFF is taken. ``REFRESH`` values 0 and 1 both refresh on every quantum.
+XOFF is taken. No refresh falls due while a request carrying the priority's
+XOFF waits to be taken. ``REFRESH`` values 0 and 1 both refresh on every
+quantum.
 
 Because a request carries each priority as it stands when the request is
 formed, an XON can reach the MAC for a priority that it is not pausing, and
@@ -374,7 +379,10 @@ A cell of priority ``q`` is taken by the first rule that applies:
 
 When a cell is dropped, its whole frame is dropped. Cells of that frame
 already stored return to the free lists, and stay counted in
-``occupancy[q]`` until they have returned. The rest of the frame's beats are
+``occupancy[q]`` until they have returned. They return one at a time, in the
+order in which their frames were dropped, at a rate that is not fixed. With
+the link memories otherwise idle it is about one cell every three cycles, and
+it is lower under load. The rest of the frame's beats are
 still accepted at full rate and discarded. The frame counts once in
 ``DROP_FRAMES[q]``. A frame admitted whole counts in ``RX_FRAMES[q]`` when
 its last beat arrives, and in ``TX_FRAMES[q]`` when its last beat enters the
@@ -403,7 +411,8 @@ therefore always in XON, even when the threshold is below the hysteresis.
 The watchdog counts pause quanta while a priority is in XOFF, from the cycle
 it entered XOFF. Refreshes do not restart it. When the count reaches
 ``WATCHDOG[q]`` (0 disables it), the priority moves to XON, sending an XON,
-enters drop mode and sets bit ``q`` of ``INT_STATUS``. This happens on that
+enters drop mode and sets bit ``q`` of ``INT_STATUS``. A value written at or
+below the count already reached fires on the next quantum. This happens on that
 quantum even if the XON condition holds in the same cycle. In drop mode every arriving frame of
 the priority is dropped and no XOFF is raised. Drop mode ends in the cycle
 after ``occupancy[q]`` reaches 0.
@@ -486,10 +495,10 @@ Top registers (region 0)
      - RW
      - 0
      - Bits 9:0: the credit count of port ``k``, priority ``q``, in cells.
-       Bit 16 (read only): returns are enabled. A write loads bits 9:0 and
-       enables returns, provided byte lane 0 or 1 is enabled. After a core
-       reset every count is 0 and returns are ignored until its first
-       write.
+       Bit 16 (read only): returns are enabled. A write loads the enabled
+       byte lanes of bits 9:0 and enables returns, provided byte lane 0 or 1
+       is enabled. After a core reset every count is 0 and returns are
+       ignored until its first write.
 
 ``irq`` is a level output on ``ctrl_clk``, high when ``IRQ_STATUS`` and
 ``IRQ_MASK`` have a common bit set, a few cycles after the cause.
@@ -630,8 +639,9 @@ as they were before the lost count.
 
 Register changes take effect within two cycles, except ``GMIN[q]``, which
 takes effect once priority ``q`` holds no cell, so that the shared sum stays
-exact. Software changes the admission registers (``GMIN``, ``SHARED_SIZE``,
-``HEADROOM``) only while the port is idle. The configured pools should satisfy
+exact. ``GMIN[q]`` reads the value written at once. Software changes the
+admission registers (``GMIN``, ``SHARED_SIZE``, ``HEADROOM``) only while the
+port is idle. The configured pools should satisfy
 ``sum(GMIN) + SHARED_SIZE + sum(HEADROOM) <= 511``, one cell less than the
 buffer, because the shared cells can exceed ``SHARED_SIZE`` by one (see
 Admission). Otherwise a cell can be refused for lack of a free cell (rule 1).
