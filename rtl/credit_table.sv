@@ -1,8 +1,11 @@
 // Fabric credits in cells, one count per port and priority. Each cycle a count
 // can take a fabric return, a refund from a finished grant and a reservation by
-// its port's scheduler, all at once. A register write sets the count instead and
-// blocks a reservation of that count in the same cycle. Counts saturate at 1023,
-// and after a core reset returns are dropped until software first writes the count.
+// its port's scheduler, all at once. A register write clears the count and hands
+// the written value to its port's scheduler, which passes it to the partition and
+// gets back what is left once the partition has charged the cells it already
+// started. A write blocks every reservation of its port in that cycle. Counts
+// saturate at 1023, and after a core reset returns are dropped until software
+// first writes the count.
 module credit_table (
   input  logic         clk,
   input  logic         rst_n,
@@ -19,6 +22,8 @@ module credit_table (
   input  logic [9:0]   credit_write_mask,
   output logic [9:0]   credit_read_count,
   output logic         credit_read_enabled,
+  output logic [63:0]  write_hit,
+  output logic [9:0]   write_count,
 
   // schedulers, eight priorities per port
   input  logic [63:0]  reserve_select,
@@ -72,7 +77,6 @@ module credit_table (
   end
 
   // Register write decode
-  logic [63:0] write_hit;
   logic [9:0]  write_value;
   logic [9:0]  write_mask;
 
@@ -93,10 +97,13 @@ module credit_table (
     end
   end
 
+  // The lanes that a write leaves out keep the count seen when it was decoded
+  assign write_count = (credit_read_count & ~write_mask) | (write_value & write_mask);
+
   // Reservation
   always_comb begin
     for (int k = 0; k < 8; k++) begin
-      reserve_ok[k]             = (reserve_select[k*8 +: 8] & write_hit[k*8 +: 8]) == 8'd0;
+      reserve_ok[k]             = write_hit[k*8 +: 8] == 8'd0;
       reserve_cells[k*10 +: 10] = 10'd0;
       for (int q = 0; q < 8; q++) begin
         if (reserve_select[k*8 + q]) begin
@@ -134,7 +141,7 @@ module credit_table (
           refunded = refund_select[k*8 + q] ? refund_cells[k*10 +: 10] : 10'd0;
           sum      = {1'b0, base} + {7'd0, returned} + {1'b0, refunded};
           if (write_hit[k*8 + q]) begin
-            credit_count[(k*8 + q)*10 +: 10] <= (count & ~write_mask) | (write_value & write_mask);
+            credit_count[(k*8 + q)*10 +: 10] <= 10'd0;
           end else if (sum[10]) begin
             credit_count[(k*8 + q)*10 +: 10] <= COUNT_MAX;
           end else begin

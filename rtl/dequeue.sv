@@ -3,7 +3,9 @@
 // frame, and a read engine walks each started frame's cells into an egress buffer. A
 // cell goes back to the link manager once its last word is read, and counts as sent for
 // admission when its last beat leaves. The link word of the cell after next is fetched
-// ahead, so the chain is always known a cell before the reads need it.
+// ahead, so the chain is always known a cell before the reads need it. A grant of zero
+// bytes is a credit write: it revokes the grants of its priority, and two cycles later
+// the done report returns the written count less the cells started and not yet sent.
 module dequeue (
   input  logic         clk,
   input  logic         rst_n,
@@ -72,6 +74,19 @@ module dequeue (
   logic [9:0]  a_cells;
   logic [15:0] a_bytes;
 
+  // credit writes and the cells in flight per priority
+  logic        credit_update;
+  logic        grant_push;
+  logic [1:0]  revoke_queued;
+  logic        revoke_active;
+  logic        update_seen;
+  logic        update_answer;
+  logic [2:0]  update_prio;
+  logic [9:0]  update_count;
+  logic [10:0] update_left;
+  logic [7:0]  in_flight [8];
+  logic [6:0]  start_cells_m1;
+
   // started frames waiting for the read engine
   logic [2:0]  d_prio [2];
   logic [8:0]  d_first [2];
@@ -137,8 +152,15 @@ module dequeue (
   // A start reaches the link manager a cycle later, so the head seen in that cycle is
   // still the frame just started; we neither start nor end a grant on it.
   assign start_now = a_valid & hd_ready & fits & (d_cnt != 2'd2) & !start_valid;
-  assign a_end = a_valid & !start_valid & ((hd_ready & !fits) | frames_none[a_prio]);
+  assign a_end = a_valid & !start_valid & ((hd_ready & !fits) | frames_none[a_prio]) & !update_answer;
   assign a_load = (!a_valid | a_end) & (g_cnt != 2'd0);
+
+  // credit writes
+  assign credit_update = grant_valid & (grant_bytes == 16'd0);
+  assign grant_push = grant_valid & !credit_update;
+  assign revoke_queued[0] = credit_update & (g_prio[0] == grant_prio);
+  assign revoke_queued[1] = credit_update & (g_prio[1] == grant_prio);
+  assign revoke_active = credit_update & (a_prio == grant_prio);
 
   // grants
   always_ff @(posedge clk) begin
@@ -149,23 +171,31 @@ module dequeue (
       start_valid <= 1'b0;
     end else begin
       start_valid <= start_now;
-      g_cnt <= g_cnt - 2'(a_load) + 2'(grant_valid);
+      g_cnt <= g_cnt - 2'(a_load) + 2'(grant_push);
       if (a_load) begin
         a_valid <= 1'b1;
       end else if (a_end) begin
         a_valid <= 1'b0;
       end
-      deq_done_valid <= a_end;
+      deq_done_valid <= a_end | update_answer;
     end
   end
 
+  // A revoked grant keeps its bytes but no cells, so it starts no further frame
+  // and ends at the next head frame.
   always_ff @(posedge clk) begin
     if (a_load) begin
       g_prio[0] <= g_prio[1];
-      g_cells[0] <= g_cells[1];
+      g_cells[0] <= revoke_queued[1] ? 10'd0 : g_cells[1];
       g_bytes[0] <= g_bytes[1];
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        if (revoke_queued[i]) begin
+          g_cells[i] <= 10'd0;
+        end
+      end
     end
-    if (grant_valid) begin
+    if (grant_push) begin
       g_prio[g_cnt[0] ^ a_load] <= grant_prio;
       g_cells[g_cnt[0] ^ a_load] <= grant_cells;
       g_bytes[g_cnt[0] ^ a_load] <= grant_bytes;
@@ -175,18 +205,71 @@ module dequeue (
       a_prio <= g_prio[0];
       a_cells <= g_cells[0];
       a_bytes <= g_bytes[0];
-      a_rem_cells <= g_cells[0];
+      a_rem_cells <= revoke_queued[0] ? 10'd0 : g_cells[0];
       a_rem_bytes <= g_bytes[0];
-    end else if (start_now) begin
-      a_rem_cells <= a_rem_cells + ~10'(hd_cells_m1);
-      a_rem_bytes <= a_rem_bytes + ~16'(hd_len_m1);
+    end else begin
+      if (revoke_active) begin
+        a_rem_cells <= 10'd0;
+      end else if (start_now) begin
+        a_rem_cells <= a_rem_cells + ~10'(hd_cells_m1);
+      end
+      if (start_now) begin
+        a_rem_bytes <= a_rem_bytes + ~16'(hd_len_m1);
+      end
     end
 
     // what the grant used is what it had less what is left
     start_prio <= a_prio;
-    deq_done_prio <= a_prio;
-    deq_done_cells <= a_cells - a_rem_cells;
+    start_cells_m1 <= hd_cells_m1;
+    if (update_answer) begin
+      deq_done_prio <= update_prio;
+      deq_done_cells <= update_left[10] ? 10'd0 : update_left[9:0];
+    end else begin
+      deq_done_prio <= a_prio;
+      deq_done_cells <= a_cells - a_rem_cells;
+    end
     deq_done_bytes <= a_bytes - a_rem_bytes;
+  end
+
+  // Answer to a credit write
+  // The count goes back in the done report two cycles after the revoke, once the
+  // last frame that the revoked grant started is in in_flight. A grant ending in
+  // that cycle reports a cycle later.
+  assign update_left = {1'b0, update_count} - {3'd0, in_flight[update_prio]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      update_seen <= 1'b0;
+      update_answer <= 1'b0;
+    end else begin
+      update_seen <= credit_update;
+      update_answer <= update_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (credit_update) begin
+      update_prio <= grant_prio;
+      update_count <= grant_cells;
+    end
+  end
+
+  // Cells started and not yet sent. A frame counts from the cycle after its
+  // start, and a cell until the cycle after its last beat leaves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int q = 0; q < 8; q++) begin
+        in_flight[q] <= 8'd0;
+      end
+    end else begin
+      for (int q = 0; q < 8; q++) begin
+        logic started;
+        logic sent;
+        started = start_valid & (start_prio == 3'(q));
+        sent = sent_valid & (sent_prio == 3'(q));
+        in_flight[q] <= in_flight[q] + (started ? {1'b0, start_cells_m1} + 8'd1 : 8'd0) - 8'(sent);
+      end
+    end
   end
 
   // queue status

@@ -244,6 +244,8 @@ module sulmona_pfc (
   logic [63:0]  refund_select;
   logic [79:0]  refund_cells;
   logic [639:0] credit_count;
+  logic [63:0]  credit_write_hit;
+  logic [9:0]   credit_write_count;
 
   credit_table u_credit_table (
     .clk                 (clk),
@@ -262,7 +264,9 @@ module sulmona_pfc (
     .reserve_cells       (reserve_cells),
     .refund_select       (refund_select),
     .refund_cells        (refund_cells),
-    .credit_count        (credit_count)
+    .credit_count        (credit_count),
+    .write_hit           (credit_write_hit),
+    .write_count         (credit_write_count)
   );
 
   logic [7:0]   deq_grant_valid;
@@ -270,6 +274,7 @@ module sulmona_pfc (
   logic [79:0]  deq_grant_cells;
   logic [127:0] deq_grant_bytes;
   logic [7:0]   deq_done_valid;
+  logic [23:0]  deq_done_prio;
   logic [79:0]  deq_done_cells;
   logic [127:0] deq_done_bytes;
   logic [63:0]  qstat_ready;
@@ -286,6 +291,7 @@ module sulmona_pfc (
       .deq_grant_cells  (deq_grant_cells[k*10 +: 10]),
       .deq_grant_bytes  (deq_grant_bytes[k*16 +: 16]),
       .deq_done_valid   (deq_done_valid[k]),
+      .deq_done_prio    (deq_done_prio[k*3 +: 3]),
       .deq_done_cells   (deq_done_cells[k*10 +: 10]),
       .deq_done_bytes   (deq_done_bytes[k*16 +: 16]),
       .quantum          (quantum),
@@ -294,7 +300,9 @@ module sulmona_pfc (
       .reserve_ok       (reserve_ok[k]),
       .reserve_cells    (reserve_cells[k*10 +: 10]),
       .refund_select    (refund_select[k*8 +: 8]),
-      .refund_cells     (refund_cells[k*10 +: 10])
+      .refund_cells     (refund_cells[k*10 +: 10]),
+      .write_hit        (credit_write_hit[k*8 +: 8]),
+      .write_count      (credit_write_count)
     );
   end
 
@@ -385,7 +393,7 @@ module sulmona_pfc (
     .deq_grant_cells        (deq_grant_cells[9:0]),
     .deq_grant_bytes        (deq_grant_bytes[15:0]),
     .deq_done_valid         (deq_done_valid[0]),
-    .deq_done_prio          (),
+    .deq_done_prio          (deq_done_prio[2:0]),
     .deq_done_cells         (deq_done_cells[9:0]),
     .deq_done_bytes         (deq_done_bytes[15:0]),
     .qstat_ready            (qstat_ready[7:0]),
@@ -430,7 +438,7 @@ module sulmona_pfc (
     .deq_grant_cells        (deq_grant_cells[19:10]),
     .deq_grant_bytes        (deq_grant_bytes[31:16]),
     .deq_done_valid         (deq_done_valid[1]),
-    .deq_done_prio          (),
+    .deq_done_prio          (deq_done_prio[5:3]),
     .deq_done_cells         (deq_done_cells[19:10]),
     .deq_done_bytes         (deq_done_bytes[31:16]),
     .qstat_ready            (qstat_ready[15:8]),
@@ -475,7 +483,7 @@ module sulmona_pfc (
     .deq_grant_cells        (deq_grant_cells[29:20]),
     .deq_grant_bytes        (deq_grant_bytes[47:32]),
     .deq_done_valid         (deq_done_valid[2]),
-    .deq_done_prio          (),
+    .deq_done_prio          (deq_done_prio[8:6]),
     .deq_done_cells         (deq_done_cells[29:20]),
     .deq_done_bytes         (deq_done_bytes[47:32]),
     .qstat_ready            (qstat_ready[23:16]),
@@ -520,7 +528,7 @@ module sulmona_pfc (
     .deq_grant_cells        (deq_grant_cells[39:30]),
     .deq_grant_bytes        (deq_grant_bytes[63:48]),
     .deq_done_valid         (deq_done_valid[3]),
-    .deq_done_prio          (),
+    .deq_done_prio          (deq_done_prio[11:9]),
     .deq_done_cells         (deq_done_cells[39:30]),
     .deq_done_bytes         (deq_done_bytes[63:48]),
     .qstat_ready            (qstat_ready[31:24]),
@@ -565,7 +573,7 @@ module sulmona_pfc (
     .deq_grant_cells        (deq_grant_cells[49:40]),
     .deq_grant_bytes        (deq_grant_bytes[79:64]),
     .deq_done_valid         (deq_done_valid[4]),
-    .deq_done_prio          (),
+    .deq_done_prio          (deq_done_prio[14:12]),
     .deq_done_cells         (deq_done_cells[49:40]),
     .deq_done_bytes         (deq_done_bytes[79:64]),
     .qstat_ready            (qstat_ready[39:32]),
@@ -610,7 +618,7 @@ module sulmona_pfc (
     .deq_grant_cells        (deq_grant_cells[59:50]),
     .deq_grant_bytes        (deq_grant_bytes[95:80]),
     .deq_done_valid         (deq_done_valid[5]),
-    .deq_done_prio          (),
+    .deq_done_prio          (deq_done_prio[17:15]),
     .deq_done_cells         (deq_done_cells[59:50]),
     .deq_done_bytes         (deq_done_bytes[95:80]),
     .qstat_ready            (qstat_ready[47:40]),
@@ -655,7 +663,7 @@ module sulmona_pfc (
     .deq_grant_cells        (deq_grant_cells[69:60]),
     .deq_grant_bytes        (deq_grant_bytes[111:96]),
     .deq_done_valid         (deq_done_valid[6]),
-    .deq_done_prio          (),
+    .deq_done_prio          (deq_done_prio[20:18]),
     .deq_done_cells         (deq_done_cells[69:60]),
     .deq_done_bytes         (deq_done_bytes[111:96]),
     .qstat_ready            (qstat_ready[55:48]),
@@ -700,7 +708,7 @@ module sulmona_pfc (
     .deq_grant_cells        (deq_grant_cells[79:70]),
     .deq_grant_bytes        (deq_grant_bytes[127:112]),
     .deq_done_valid         (deq_done_valid[7]),
-    .deq_done_prio          (),
+    .deq_done_prio          (deq_done_prio[23:21]),
     .deq_done_cells         (deq_done_cells[79:70]),
     .deq_done_bytes         (deq_done_bytes[127:112]),
     .qstat_ready            (qstat_ready[63:56]),
