@@ -277,6 +277,29 @@ reserves credits on the same port and priority: both apply. A return in the
 same cycle as a register write to that count is lost, because the write
 sets the count.
 
+A write to ``CREDIT[k][q]`` also bounds what follows it while port ``k`` is
+sending priority ``q``. Every grant of that port and priority that is
+outstanding at the write, queued or being served, is revoked: it starts no
+further frame, and its unused cells are dropped rather than refunded. Frames
+that the port has already started still leave whole, because a frame is never
+cut, and their cells that have not yet left the port are charged to the
+written value. The count therefore becomes the written value less those cells
+(0 if they are more), plus the returns that follow, and later grants reserve
+from it as usual. The frames already started hold at most 225 cells (three
+frames of 72 cells, and nine beats past the read engine).
+
+The charge covers exactly the cells that leave the port from the third core
+cycle after the write sets the count. That cycle falls after the write is
+accepted on AXI and before it is answered, so a cell that leaves before the
+write is accepted is never charged, and one that leaves after the answer
+always is. Any access that follows the write sees the count with the charge
+applied. From the write on, the cells of ``q`` that leave the port, less the
+cells returned, never exceed the written value when the frames already started
+fit in it. For example, with ``fab_tx_ready`` low, 300 credits reserved by a
+grant and 120 one-cell frames queued, a write of 39 lets exactly 39 cells leave
+the port (the two beats already in the output stage had left it before), and
+``CREDIT[k][q]`` then reads 0 until credits return.
+
 Pause requests (per port)
 -------------------------
 
@@ -420,7 +443,10 @@ port then sends whole frames of that priority, in order, while the rest of
 the grant covers the next frame's bytes and cells. Whatever the grant did
 not use is refunded: unused cells to the credit count, and unused bytes to
 the deficit while the priority still has frames queued. A priority with no
-frame queued loses its deficit. Up to two grants can be queued in a port, so
+frame queued loses its deficit. A grant whose credit count was written while
+it was outstanding refunds no cells (see Fabric credits). A priority whose
+deficit and ``QUANTUM[q]`` are both 0 is not visited, because its grant could
+send nothing. Up to two grants can be queued in a port, so
 the port moves from one grant to the next without a gap. Over a long
 interval with every priority backlogged and ample credits, the bytes sent
 per priority are proportional to ``QUANTUM[q]``.

@@ -150,6 +150,27 @@ used. The top refunds the rest. The loop from a grant to its completion and
 the next grant is eight to ten cycles, which costs no bandwidth because a
 grant covers many frames.
 
+A ``CREDIT`` write has to reach the grants that the port already holds, and
+we send it down the grant path, so the partition keeps its pins. The credit
+table clears the count, and the port's scheduler sends a grant of zero bytes
+for that priority, carrying the written value. A real grant never has zero
+bytes, since a priority without deficit or quantum is not picked. ``dequeue``
+takes it as a revoke: the priority's grant in service and any queued behind
+it get no cells left, so they start nothing more and end at the next head
+frame. ``dequeue`` also keeps, per priority, the cells of frames it has
+started that have not yet left (``in_flight``, at most 225). Two cycles after
+the revoke, once the last frame that the revoked grant could start is
+counted, it answers on ``deq_done_`` with the written value less
+``in_flight``, floored at 0, and a grant ending in that cycle reports a cycle
+later. The scheduler knows the answer by its fixed latency (six cycles from
+the table's write to ``done_valid_q``) and its priority by
+``deq_done_prio``, adds it to the count like a refund without touching the
+deficit, and drops the unused cells of every grant that it had queued for
+that priority when the write came. The bridge's handshake keeps register
+accesses well over seven cycles apart at the table (13 at the least in the
+testbench's bridge run), so the answer is in the count before any later
+access to it.
+
 Every signal between a partition and the top is registered at both ends,
 except ``fab_tx_ready``, which the partition uses straight from its pin. The
 egress register sends each beat across the strip to a ``fabric_slice``
