@@ -60,6 +60,11 @@ module dequeue (
   // plus a word of slack for a read that loses its bank to a write.
   localparam int EGRESS = 8;
 
+  // A frame starts on fab_tx_ only once all its beats, or LEAD of a longer one, have been
+  // read. Reads can be held for many cycles (a bank taken by writes, a release hold, a link
+  // read), so a frame of up to LEAD beats must never rely on a read still to come.
+  localparam int LEAD = 6;
+
   // grant queue and the grant being served
   logic [2:0]  g_prio [2];
   logic [9:0]  g_cells [2];
@@ -90,6 +95,7 @@ module dequeue (
   logic [1:0]  e_word;
   logic [13:0] e_rem;
   logic        e_sop;
+  logic [3:0]  e_need;
 
   // read pipeline and egress buffer
   logic        m1_valid;
@@ -100,6 +106,7 @@ module dequeue (
   logic [4:0]  m1_bytes0;
   logic [4:0]  m1_bytes1;
   logic [2:0]  m1_prio;
+  logic [3:0]  m1_need;
   logic        m2_valid;
   logic        m2_two;
   logic        m2_sop;
@@ -108,6 +115,7 @@ module dequeue (
   logic [4:0]  m2_bytes0;
   logic [4:0]  m2_bytes1;
   logic [2:0]  m2_prio;
+  logic [3:0]  m2_need;
   logic [3:0]  held;
   logic        pop_q;
 
@@ -117,6 +125,9 @@ module dequeue (
   logic         f_cell_end [EGRESS];
   logic [4:0]   f_bytes [EGRESS];
   logic [2:0]   f_prio [EGRESS];
+  logic [3:0]   f_need [EGRESS];
+  logic [3:0]   beats_near;
+  logic [3:0]   beats_read;
   logic [3:0]   f_wp;
   logic [3:0]   f_rp;
 
@@ -291,6 +302,7 @@ module dequeue (
       e_word <= '0;
       e_rem <= d_len_m1[0] + 14'd1;
       e_sop <= 1'b1;
+      e_need <= (d_len_m1[0] >= 14'(16 * LEAD)) ? 4'(LEAD) : 4'(d_len_m1[0][13:4]) + 4'd1;
       chain_cell <= d_second[0];
     end else if (e_issue) begin
       e_sop <= 1'b0;
@@ -330,6 +342,7 @@ module dequeue (
     m1_bytes0 <= two_beats ? 5'd16 : e_rem[4:0];
     m1_bytes1 <= last_frame_word ? 5'(e_rem - 14'd16) : 5'd16;
     m1_prio <= e_prio;
+    m1_need <= e_need;
     m2_two <= m1_two;
     m2_sop <= m1_sop;
     m2_eop <= m1_eop;
@@ -337,6 +350,7 @@ module dequeue (
     m2_bytes0 <= m1_bytes0;
     m2_bytes1 <= m1_bytes1;
     m2_prio <= m1_prio;
+    m2_need <= m1_need;
   end
 
   // egress buffer
@@ -356,6 +370,7 @@ module dequeue (
       f_cell_end[f_wp[2:0]] <= m2_cell_end & !m2_two;
       f_bytes[f_wp[2:0]] <= m2_bytes0;
       f_prio[f_wp[2:0]] <= m2_prio;
+      f_need[f_wp[2:0]] <= m2_need;
     end
     if (m2_valid & m2_two) begin
       f_data[f_wp[2:0] + 3'd1] <= rd_data[255:128];
@@ -369,10 +384,27 @@ module dequeue (
 
   // egress register; fab_tx_ready only enables it and pops the buffer
   logic f_nonempty;
+  logic f_take;
   logic load;
   logic tx_cell_end;
 
+  // beats read and not yet sent, counted from the last read stage and from the first
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beats_near <= '0;
+      beats_read <= '0;
+    end else begin
+      beats_near <= beats_near + (m1_valid ? (m1_two ? 4'd2 : 4'd1) : 4'd0) - 4'(load & f_take);
+      beats_read <= beats_read + (e_issue ? (two_beats ? 4'd2 : 4'd1) : 4'd0) - 4'(load & f_take);
+    end
+  end
+
+  // Start rule. Beats in the last read stage land in the buffer a cycle later and those in
+  // the first stage two cycles later, so once two beats are in the buffer or the last stage,
+  // every beat counted in beats_read is in the buffer by its turn.
   assign f_nonempty = (f_wp != f_rp);
+  assign f_take = f_nonempty & (!f_sop[f_rp[2:0]] |
+                  ((beats_read >= f_need[f_rp[2:0]]) & ((beats_near >= 4'd2) | (f_need[f_rp[2:0]] == 4'd1))));
   assign load = fab_tx_ready | !fab_tx_valid;
 
   always_ff @(posedge clk) begin
@@ -384,12 +416,12 @@ module dequeue (
       sent_valid <= 1'b0;
     end else begin
       if (load) begin
-        fab_tx_valid <= f_nonempty;
+        fab_tx_valid <= f_take;
       end
-      if (load & f_nonempty) begin
+      if (load & f_take) begin
         f_rp <= f_rp + 4'd1;
       end
-      pop_q <= load & f_nonempty;
+      pop_q <= load & f_take;
       ev_tx_frame <= fab_tx_valid & fab_tx_ready & fab_tx_eop;
       sent_valid <= fab_tx_valid & fab_tx_ready & tx_cell_end;
     end
