@@ -215,8 +215,10 @@ order in which they arrived. Between priorities the order is the scheduler's.
 ``fab_tx_valid`` and the beat stay unchanged while ``fab_tx_ready`` is low.
 Once a frame has started, its beats follow without gaps whenever
 ``fab_tx_ready`` is high, so a frame never stops part way for lack of data or
-credit. Frames become visible to the scheduler only once their last beat has
-arrived (store and forward).
+credit. A port starts a frame only once it has read all the frame's beats
+from its buffer, or the first six beats of a frame longer than 96 bytes.
+Frames become visible to the scheduler only once their last beat has arrived
+(store and forward).
 
 ``fab_tx_ready`` may fall and rise in any cycle. With ``fab_tx_ready`` held
 high and frames waiting, the port sends one beat every cycle.

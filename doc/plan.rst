@@ -74,10 +74,12 @@ halves of the bank set in turn. For example, cell 37 puts its words in banks
 4 to 7 at row 18.
 
 In one cycle one write and one read can proceed in two different banks. When
-both want the same bank, the write wins and the read waits one cycle. The
-read side runs ahead into an eight-beat egress buffer, and every word read gives
-two beats, so it has the bandwidth to make up the lost cycle. Eight beats cover
-the four-cycle refill loop and one cycle lost to a write.
+both want the same bank, the write wins and the read waits. The read side runs
+ahead into an eight-beat egress buffer, and every word read gives two beats, so
+it has the bandwidth to make up a lost cycle. Eight beats cover the four-cycle
+refill loop and one cycle lost to a write. A read can wait longer, because
+one-beat frames arriving back to back in cells of one parity write the same
+bank in every cycle.
 
 Link words and free lists
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,6 +151,12 @@ cell once its last word is read, and reports on ``deq_done_`` what the grant
 used. The top refunds the rest. The loop from a grant to its completion and
 the next grant is eight to ten cycles, which costs no bandwidth because a
 grant covers many frames.
+
+The egress register starts a frame only once all its beats have been read, or
+the first six beats of a longer frame, so a frame of up to six beats never
+waits on a read once it has started. A longer frame starts with the lead that
+the egress buffer keeps in steady state. A lead of six beats keeps the transmit
+side at full rate, and eight would not.
 
 Every signal between a partition and the top is registered at both ends,
 except ``fab_tx_ready``, which the partition uses straight from its pin. The
