@@ -74,10 +74,12 @@ halves of the bank set in turn. For example, cell 37 puts its words in banks
 4 to 7 at row 18.
 
 In one cycle one write and one read can proceed in two different banks. When
-both want the same bank, the write wins and the read waits one cycle. The
-read side runs ahead into an eight-beat egress buffer, and every word read gives
-two beats, so it has the bandwidth to make up the lost cycle. Eight beats cover
-the four-cycle refill loop and one cycle lost to a write.
+both want the same bank, the write wins and the read waits. The read side runs
+ahead into an eight-beat egress buffer, and every word read gives two beats, so
+it has the bandwidth to make up a lost cycle. Eight beats cover the four-cycle
+refill loop and one cycle lost to a write. A read can wait longer, because
+one-beat frames arriving back to back in cells of one parity write the same
+bank in every cycle.
 
 Link words and free lists
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -170,6 +172,12 @@ that priority when the write came. The bridge's handshake keeps register
 accesses well over seven cycles apart at the table (13 at the least in the
 testbench's bridge run), so the answer is in the count before any later
 access to it.
+
+The egress register starts a frame only once all its beats have been read, or
+the first six beats of a longer frame, so a frame of up to six beats never
+waits on a read once it has started. A longer frame starts with the lead that
+the egress buffer keeps in steady state. A lead of six beats keeps the transmit
+side at full rate, and eight would not.
 
 Every signal between a partition and the top is registered at both ends,
 except ``fab_tx_ready``, which the partition uses straight from its pin. The
