@@ -100,7 +100,11 @@ the read latency of a pop is hidden. Frames of a priority are linked through
 their first cells, and each priority keeps its last frame's link word in
 registers until the next frame arrives. A frame that loses admission part
 way is dropped whole, and its stored cells are walked back one at a time,
-each to the cache of its own parity.
+each to the cache of its own parity. Dropped frames wait for the walker in a
+single chain: the link word of each frame's last cell names the next dropped
+frame, its second cell, its cell count and its priority. A drop therefore
+costs one link write and never waits for room, and allocation stops only
+when no cell is free.
 
 Admission
 ~~~~~~~~~

@@ -42,6 +42,7 @@ module cell_writer (
   output logic [8:0]   drop_first,
   output logic [8:0]   drop_second,
   output logic [6:0]   drop_cells,
+  output logic [8:0]   drop_last,
 
   output logic         ev_rx_frame,
   output logic [2:0]   ev_rx_prio,
@@ -178,6 +179,7 @@ module cell_writer (
     drop_first <= first;
     drop_second <= second;
     drop_cells <= cells;
+    drop_last <= cur;
     ev_rx_prio <= beat_prio;
     ev_drop_prio <= beat_prio;
   end

@@ -5,7 +5,8 @@
 // only when a cache runs low or overflows. A free list holds its cells in pairs, one link
 // word for two cells, so that a refill costs half a read per cell. Frames are linked
 // through their first cells, and a dropped frame's cells are walked back one at a time,
-// each to its own parity.
+// each to its own parity. Dropped frames wait for the walker in one chain, each frame's
+// last cell holding the job word of the next, so any number of them can wait.
 module link_manager #(
   parameter int CELLS = 512
 ) (
@@ -32,6 +33,7 @@ module link_manager #(
   input  logic [8:0]   drop_first,
   input  logic [8:0]   drop_second,
   input  logic [6:0]   drop_cells,
+  input  logic [8:0]   drop_last,
 
   output logic [7:0]   head_ready,
   output logic [7:0]   frames_none,
@@ -66,7 +68,6 @@ module link_manager #(
   localparam int WALK_MAX = 4;
   localparam int BLOCK_AT = 5;
   localparam int WQD = 4;
-  localparam int JD = 4;
 
   localparam logic [1:0] K_FILL = 2'd0;
   localparam logic [1:0] K_HEAD = 2'd1;
@@ -117,12 +118,13 @@ module link_manager #(
   logic [13:0] t_len [8];
   logic [8:0]  t_nc [8];
 
-  // drop walker
-  logic [2:0]  j_prio [JD];
-  logic [8:0]  j_first [JD];
-  logic [8:0]  j_second [JD];
-  logic [6:0]  j_cells [JD];
-  logic [2:0]  j_cnt;
+  // drop walker and the chain of frames behind it
+  logic [9:0]  j_cnt;
+  logic        j_more;
+  logic [8:0]  j_tail;
+  logic [2:0]  j_prio;
+  logic [8:0]  j_second;
+  logic [6:0]  j_cells;
   logic        w_busy;
   logic [2:0]  w_prio;
   logic [8:0]  w_cur;
@@ -160,8 +162,8 @@ module link_manager #(
   logic [1:0] rsp_head;
   logic [1:0] rsp_chain;
   logic [1:0] rsp_walk;
-  logic       walk_rsp;
-  logic [8:0] walk_rsp_next;
+  logic        walk_rsp;
+  logic [31:0] walk_rsp_word;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -175,7 +177,7 @@ module link_manager #(
   assign chain_rsp_valid = |rsp_chain;
   assign chain_rsp_next = rsp_chain[1] ? m_rdata[1][8:0] : m_rdata[0][8:0];
   assign walk_rsp = |rsp_walk;
-  assign walk_rsp_next = rsp_walk[1] ? m_rdata[1][8:0] : m_rdata[0][8:0];
+  assign walk_rsp_word = rsp_walk[1] ? m_rdata[1] : m_rdata[0];
 
   // cache push port: release, then walker, then refill
   logic [1:0] rel_push;
@@ -185,7 +187,9 @@ module link_manager #(
   logic [1:0] early_push;
   logic [1:0] hw_push;
 
-  assign walk_can = w_busy & ((w_left == 7'd1) | w_nv);
+  // The last cell of a frame is read too when another frame waits behind it. The chain's last
+  // cell stays a cycle longer when a drop arrives, because that drop writes its link word.
+  assign walk_can = w_busy & (((w_left == 7'd1) & !j_more & !drop_valid) | w_nv);
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -241,7 +245,7 @@ module link_manager #(
       do_adv[p] = read_free[p] & !do_chain[p] & adv & (adv_cell[0] == 1'(p));
       do_head[p] = read_free[p] & !do_chain[p] & !do_adv[p] & head_any[p];
       do_walk[p] = read_free[p] & !do_chain[p] & !do_adv[p] & !head_any[p] & w_busy & !w_nv &
-                   (w_left >= 7'd2) & !w_rb & (w_cur[0] == 1'(p));
+                   ((w_left >= 7'd2) | j_more) & !w_rb & (w_cur[0] == 1'(p));
 
       m_ce[p] = do_wq[p] | do_spill[p] | do_pop[p] | do_chain[p] | do_adv[p] | do_head[p] | do_walk[p];
       m_we[p] = do_wq[p] | do_spill[p];
@@ -308,7 +312,16 @@ module link_manager #(
   assign lk_cell = t_cell[commit_prio];
   assign lk_word = {t_len[commit_prio], commit_cell, t_nc[commit_prio]};
 
+  // chaining a dropped frame writes its job word into the last cell of the chain
+  logic        job_start;
+  logic        job_chain;
+  logic [31:0] job_word;
+
+  assign job_word = {4'd0, drop_prio, drop_cells, drop_second, drop_first};
+
   // write queues
+  // A frame that is cut by a new sop can commit the new frame in the cycle of the drop, but a
+  // link write never meets a drop, so at most two writes enter in one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wq_cnt[0] <= '0;
@@ -316,7 +329,7 @@ module link_manager #(
     end else begin
       for (int p = 0; p < 2; p++) begin
         wq_cnt[p] <= wq_cnt[p] - 3'(do_wq[p]) + 3'(lw_valid & (lw_cell[0] == 1'(p))) +
-                     3'(lk_valid & (lk_cell[0] == 1'(p)));
+                     3'(lk_valid & (lk_cell[0] == 1'(p))) + 3'(job_chain & (j_tail[0] == 1'(p)));
       end
     end
   end
@@ -326,8 +339,10 @@ module link_manager #(
       logic [1:0] base;
       logic       lw_here;
       logic       lk_here;
+      logic       job_here;
       lw_here = lw_valid & (lw_cell[0] == 1'(p));
       lk_here = lk_valid & (lk_cell[0] == 1'(p));
+      job_here = job_chain & (j_tail[0] == 1'(p));
       base = 2'(wq_cnt[p] - 3'(do_wq[p]));
       if (do_wq[p]) begin
         for (int i = 0; i < WQD - 1; i++) begin
@@ -342,6 +357,10 @@ module link_manager #(
       if (lk_here) begin
         wq_row[p][base + 2'(lw_here)] <= lk_cell[8:1];
         wq_word[p][base + 2'(lw_here)] <= lk_word;
+      end
+      if (job_here) begin
+        wq_row[p][base + 2'(lk_here)] <= j_tail[8:1];
+        wq_word[p][base + 2'(lk_here)] <= job_word;
       end
     end
   end
@@ -485,8 +504,7 @@ module link_manager #(
     end
   end
 
-  // allocation waits while the walker queue could not take another dropped frame
-  assign free_avail = alloc_valid & ((j_cnt + 3'(drop_valid)) <= 3'(JD - 2));
+  assign free_avail = alloc_valid;
 
   // frame lists: commit and start
   always_ff @(posedge clk) begin
@@ -561,26 +579,41 @@ module link_manager #(
   end
 
   // drop walker
-  logic job_pop;
+  // A dropped frame starts the walker when it is idle, or else joins the chain. The walker
+  // reads the job word from the tail cell only after the write queue of that parity has drained.
+  logic       walk_end;
+  logic       job_next;
 
-  assign job_pop = !w_busy & (j_cnt != 3'd0);
+  assign walk_end = walk_ret & (w_left == 7'd1);
+  assign job_next = walk_end & j_more;
+  assign job_start = drop_valid & !w_busy;
+  assign job_chain = drop_valid & w_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       j_cnt <= '0;
+      j_more <= 1'b0;
       w_busy <= 1'b0;
       w_nv <= 1'b0;
       w_rb <= 1'b0;
       rel_drop_valid <= 1'b0;
     end else begin
-      j_cnt <= j_cnt - 3'(job_pop) + 3'(drop_valid);
+      if (job_chain & !job_next) begin
+        j_cnt <= j_cnt + 10'd1;
+      end else if (job_next & !job_chain) begin
+        j_cnt <= j_cnt - 10'd1;
+      end
+      j_more <= job_chain | (j_more & !(job_next & (j_cnt == 10'd1)));
       rel_drop_valid <= walk_ret;
-      if (job_pop) begin
+      if (job_start) begin
         w_busy <= 1'b1;
-        w_nv <= (j_cells[0] >= 7'd2);
+        w_nv <= (drop_cells >= 7'd2);
+        w_rb <= 1'b0;
+      end else if (job_next) begin
+        w_nv <= (j_cells >= 7'd2);
         w_rb <= 1'b0;
       end else if (walk_ret) begin
-        w_busy <= (w_left != 7'd1);
+        w_busy <= !walk_end;
         w_nv <= 1'b0;
       end else if (walk_rsp) begin
         w_nv <= 1'b1;
@@ -592,31 +625,31 @@ module link_manager #(
   end
 
   always_ff @(posedge clk) begin
-    if (job_pop) begin
-      for (int i = 0; i < JD - 1; i++) begin
-        j_prio[i] <= j_prio[i+1];
-        j_first[i] <= j_first[i+1];
-        j_second[i] <= j_second[i+1];
-        j_cells[i] <= j_cells[i+1];
-      end
-    end
     if (drop_valid) begin
-      j_prio[j_cnt[1:0] - 2'(job_pop)] <= drop_prio;
-      j_first[j_cnt[1:0] - 2'(job_pop)] <= drop_first;
-      j_second[j_cnt[1:0] - 2'(job_pop)] <= drop_second;
-      j_cells[j_cnt[1:0] - 2'(job_pop)] <= drop_cells;
+      j_tail <= drop_last;
     end
 
-    if (job_pop) begin
-      w_prio <= j_prio[0];
-      w_cur <= j_first[0];
-      w_nxt <= j_second[0];
-      w_left <= j_cells[0];
+    if (walk_rsp) begin
+      j_prio <= walk_rsp_word[27:25];
+      j_cells <= walk_rsp_word[24:18];
+      j_second <= walk_rsp_word[17:9];
+    end
+
+    if (job_start) begin
+      w_prio <= drop_prio;
+      w_cur <= drop_first;
+      w_nxt <= drop_second;
+      w_left <= drop_cells;
+    end else if (job_next) begin
+      w_prio <= j_prio;
+      w_cur <= w_nxt;
+      w_nxt <= j_second;
+      w_left <= j_cells;
     end else if (walk_ret) begin
       w_cur <= w_nxt;
       w_left <= w_left - 7'd1;
     end else if (walk_rsp) begin
-      w_nxt <= walk_rsp_next;
+      w_nxt <= walk_rsp_word[8:0];
     end
 
     rel_drop_prio <= w_prio;

@@ -160,6 +160,7 @@ module pfc_port #(
   logic [8:0]   drop_first;
   logic [8:0]   drop_second;
   logic [6:0]   drop_cells;
+  logic [8:0]   drop_last;
   logic         ev_rx_frame;
   logic [2:0]   ev_rx_prio;
   logic         ev_drop_frame;
@@ -197,6 +198,7 @@ module pfc_port #(
     .drop_first    (drop_first),
     .drop_second   (drop_second),
     .drop_cells    (drop_cells),
+    .drop_last     (drop_last),
     .ev_rx_frame   (ev_rx_frame),
     .ev_rx_prio    (ev_rx_prio),
     .ev_drop_frame (ev_drop_frame),
@@ -266,6 +268,7 @@ module pfc_port #(
     .drop_first      (drop_first),
     .drop_second     (drop_second),
     .drop_cells      (drop_cells),
+    .drop_last       (drop_last),
     .head_ready      (head_ready),
     .frames_none     (frames_none),
     .head_cell       (head_cell),
