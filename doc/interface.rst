@@ -389,12 +389,19 @@ allow.
 XOFF and XON, for a lossless priority not in watchdog drop mode:
 
 * XOFF when ``occupancy[q] > GMIN[q]`` and ``shared_used[q] >= threshold[q]``.
-* XON when ``occupancy[q] <= GMIN[q]``, or when ``shared_used[q] +
-  HYSTERESIS[q] < threshold[q]``.
+* XON when ``occupancy[q] <= GMIN[q]``, or when ``headroom_used[q]`` is 0
+  and ``shared_used[q] + HYSTERESIS[q] < threshold[q]``.
 * Otherwise the priority keeps its state.
 
 A priority whose occupancy is at or below its guaranteed minimum is
 therefore always in XON, even when the threshold is below the hysteresis.
+A priority that has taken headroom stays in XOFF until its headroom cells
+have left, and because releases take headroom cells first, every XOFF finds
+all of ``HEADROOM[q]`` free. ``headroom_used[q]`` is always 0 while
+``occupancy[q] <= GMIN[q]``, so the first condition never ends an XOFF with
+headroom in use either. A ``LOSSLESS`` bit set while its priority still
+holds headroom cells leaves the next XOFF of that priority only the rest of
+its ``HEADROOM``.
 
 The watchdog counts pause quanta while a priority is in XOFF, from the cycle
 it entered XOFF. Refreshes do not restart it. When the count reaches

@@ -126,7 +126,9 @@ Pause
 
 ``pause_gen`` keeps XOFF or XON per lossless priority. XOFF is raised when a
 priority's shared use reaches its threshold. XON is raised when the use falls
-below the threshold by the hysteresis. A request carries the class-enable
+below the threshold by the hysteresis and none of the priority's headroom is
+in use, or when its occupancy falls to its guaranteed minimum, so every XOFF
+starts with the whole headroom free. A request carries the class-enable
 vector and eight 16-bit pause times, and is repeated before it expires. The
 watchdog counts pause quanta while a priority is held off. When it expires,
 the priority is released, its arrivals are dropped until its queue is empty,

@@ -93,8 +93,11 @@ class Admission:
         return self.occupancy[q] > c.gmin[q] and self.shared_used(q) >= self.threshold[q]
 
     def xon_cond(self, q):
+        # the hysteresis branch waits for the headroom to empty, so the next XOFF has all of it
         c = self.config
-        return self.occupancy[q] <= c.gmin[q] or self.shared_used(q) + c.hysteresis[q] < self.threshold[q]
+        if self.occupancy[q] <= c.gmin[q]:
+            return True
+        return self.headroom_used[q] == 0 and self.shared_used(q) + c.hysteresis[q] < self.threshold[q]
 
 
 @dataclasses.dataclass

@@ -345,7 +345,9 @@ module admission (
     for (int q = 0; q < PRIOS; q++) begin
       shared_used[q] = excess[q] > 12'sd0 ? excess[q][9:0] : 10'd0;
       xoff_cond[q] = occ[q] > gmin_applied[q] && !below_shared[q];
-      xon_cond[q] = occ[q] <= gmin_applied[q] || ({1'b0, shared_used[q]} + {1'b0, hysteresis[10*q +: 10]}) < {1'b0, thr[q]};
+      // No XON by hysteresis while headroom is in use, so that every XOFF finds all of HEADROOM free
+      xon_cond[q] = occ[q] <= gmin_applied[q] ||
+                    (hr_zero[q] && ({1'b0, shared_used[q]} + {1'b0, hysteresis[10*q +: 10]}) < {1'b0, thr[q]});
       queue_empty[q] = occ[q] == 10'd0;
       occupancy[10*q +: 10] = occ[q];
       headroom_used[10*q +: 10] = hr[q];

@@ -106,6 +106,45 @@ def test_review_case_returns_to_xon_when_drained():
     assert xon_at == 16
 
 
+def test_no_xon_while_headroom_is_in_use():
+    # a lossless priority in its headroom while a lossy one fills the shared pool
+    config = PortConfig()
+    config.gmin = [0] * PRIOS
+    config.shared_size = 200
+    config.lossless = 1 << 1
+    config.shift = [0, 1, 1, 1, 1, 1, 1, 1]
+    config.headroom = [0, 84, 0, 0, 0, 0, 0, 0]
+    config.hysteresis = [8, 4, 8, 8, 8, 8, 8, 8]
+    port = Port(config)
+    a = port.admission
+    a.occupancy[0] = 100
+    a.occupancy[1] = 33
+    port.clock()
+    port.clock()
+    for _ in range(63):
+        admitted, rule = port.clock(request=1)
+        assert admitted and rule == 4
+    port.clock()
+    assert port.pause.xoff[1]
+    assert a.headroom_used[1] == 63
+
+    # the lossy priority drains, so the threshold rises well above the hysteresis
+    while a.occupancy[0] > 0:
+        port.clock(release_drop=0)
+    port.clock()
+    port.clock()
+    assert a.shared_used(1) + config.hysteresis[1] < a.threshold[1]
+    assert not a.xon_cond(1)
+    assert port.pause.xoff[1]
+
+    # its own cells leave headroom first, and XON follows the last headroom cell
+    for left in range(62, -1, -1):
+        port.clock(release_tx=1)
+        port.clock()
+        assert a.headroom_used[1] == left
+        assert port.pause.xoff[1] == (left > 0)
+
+
 def test_xoff_and_refresh_merge_into_one_request():
     config = PortConfig()
     config.lossless = 0x3
