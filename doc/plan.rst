@@ -102,7 +102,11 @@ the read latency of a pop is hidden. Frames of a priority are linked through
 their first cells, and each priority keeps its last frame's link word in
 registers until the next frame arrives. A frame that loses admission part
 way is dropped whole, and its stored cells are walked back one at a time,
-each to the cache of its own parity.
+each to the cache of its own parity. Dropped frames wait for the walker in a
+single chain: the link word of each frame's last cell names the next dropped
+frame, its second cell, its cell count and its priority. A drop therefore
+costs one link write and never waits for room, and allocation stops only
+when no cell is free.
 
 Admission
 ~~~~~~~~~
@@ -124,7 +128,9 @@ Pause
 
 ``pause_gen`` keeps XOFF or XON per lossless priority. XOFF is raised when a
 priority's shared use reaches its threshold. XON is raised when the use falls
-below the threshold by the hysteresis. A request carries the class-enable
+below the threshold by the hysteresis and none of the priority's headroom is
+in use, or when its occupancy falls to its guaranteed minimum, so every XOFF
+starts with the whole headroom free. A request carries the class-enable
 vector and eight 16-bit pause times, and is repeated before it expires. The
 watchdog counts pause quanta while a priority is held off. When it expires,
 the priority is released, its arrivals are dropped until its queue is empty,
