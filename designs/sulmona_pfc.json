@@ -66,7 +66,8 @@
       "+test=resets",
       "+test=bridge",
       "+test=registers",
-      "+test=random"
+      "+test=random",
+      "+test=ctrl_phase,gapless,free_cells,headroom,credit_write +verilator+rand+reset+2 +verilator+seed+3"
     ]
   },
   "spec": "doc/interface.rst",

@@ -22,7 +22,7 @@ module sulmona_pfc_tb;
   } frame_t;
 
   // kind: 0 normal, 1 stray beat, 2 cut by a new sop, 3 short beat without eop, 4 oversize,
-  // 5 short second beat in a frame that runs on to its eop, 6 stray beat with eop
+  // 5 short middle beat (beat cut, or beat 1) in a frame that runs on to its eop, 6 stray beat with eop
   typedef struct packed {
     logic [2:0]  kind;
     logic [2:0]  prio;
@@ -220,7 +220,7 @@ module sulmona_pfc_tb;
   function automatic void fail(string message);
     errors++;
     $display("BENCH FAIL %0t ns cycle %0d: %s", $realtime, cycle, message);
-    if (errors >= 8 && !finishing) begin
+    if (errors >= 16 && !finishing) begin
       $display("BENCH FAIL too many errors");
       $finish;
     end
@@ -318,6 +318,9 @@ module sulmona_pfc_tb;
   int          gen_auto_prios [PORTS][$];
   int          gen_auto_gap [PORTS];
   bit          rx_taken [PORTS];
+  int          mac_reaction [PORTS];
+  bit          mac_xoff [PORTS][PRIOS];
+  longint      mac_xoff_at [PORTS][PRIOS];
 
   // receive model
   bit          rx_open [PORTS];
@@ -391,6 +394,7 @@ module sulmona_pfc_tb;
 
   // fabric credits
   int          credit_count [PORTS][PRIOS];
+  bit          credit_overrun [PORTS][PRIOS];
   bit          credit_enabled [PORTS][PRIOS];
   int          fabric_held [PORTS][PRIOS];
   bit          fabric_returns [PORTS][PRIOS];
@@ -438,6 +442,8 @@ module sulmona_pfc_tb;
   bit          judging = 1'b0;
   bit          last_phase;
   longint      phase_frozen_since = -1;
+  logic [41:0] control_outputs;
+  int          phase_misses = 0;
 
   // AXI samples at ctrl_clk edges
   bit          ctrl_edge = 1'b0;
@@ -487,6 +493,7 @@ module sulmona_pfc_tb;
         m_toggle_at[k][q] = -1000;
         counters_loose[k][q] = 1'b0;
         credit_count[k][q] = 0;
+        credit_overrun[k][q] = 1'b0;
         credit_enabled[k][q] = 1'b0;
         d_xoff[k][q] = 1'b0;
         d_xoff_taken[k][q] = -1;
@@ -496,6 +503,7 @@ module sulmona_pfc_tb;
         refresh_samples[k][q] = 0;
         d_xon_taken[k][q] = -1;
         last_carried[k][q] = -1000;
+        mac_xoff[k][q] = 1'b0;
         if (everything) begin
           fabric_held[k][q] = 0;
           fabric_returns[k][q] = 1'b1;
@@ -527,6 +535,7 @@ module sulmona_pfc_tb;
         pass_beats[k] = 0;
         gen_idle_percent[k] = 0;
         gen_auto[k] = 1'b0;
+        mac_reaction[k] = -1;
         serial_count[k] = 0;
         plan[k].delete();
         fabric_due[k].delete();
@@ -787,6 +796,16 @@ module sulmona_pfc_tb;
       gen_beats[k] = 2;
   endtask
 
+  // A MAC that obeys pause starts no frame of a priority from mac_reaction cycles after it took an
+  // XOFF request until it takes an XON. The frame in progress always runs to its end.
+  function automatic bit mac_paused(int k, int q);
+    return mac_reaction[k] >= 0 && mac_xoff[k][q] && cycle >= mac_xoff_at[k][q] + longint'(mac_reaction[k]);
+  endfunction
+
+  function automatic int short_beat(int k);
+    return gen_kind[k] == 5 && gen_cut[k] > 0 ? gen_cut[k] : 1;
+  endfunction
+
   function automatic plan_t auto_frame(int k);
     plan_t entry;
     entry = '0;
@@ -810,7 +829,7 @@ module sulmona_pfc_tb;
       end else if (!gen_active[k]) begin
         if (gen_gap[k] > 0) begin
           gen_gap[k]--;
-        end else if (plan[k].size() > 0 || gen_auto[k]) begin
+        end else if (plan[k].size() > 0 ? !mac_paused(k, int'(plan[k][0].prio)) : gen_auto[k]) begin
           plan_t entry;
           entry = plan[k].size() > 0 ? plan[k].pop_front() : auto_frame(k);
           start_frame(k, entry);
@@ -827,7 +846,7 @@ module sulmona_pfc_tb;
         mac_rx_sop[k] = gen_beat[k] == 0 && gen_kind[k] != 1 && gen_kind[k] != 6;
         mac_rx_eop[k] = gen_beat[k] == gen_beats[k] - 1 && gen_kind[k] != 1 && gen_kind[k] != 2 && gen_kind[k] != 3;
         mac_rx_bytes[k*5 +: 5] = 5'(remaining >= 16 ? 16 : remaining);
-        if ((gen_kind[k] == 3 || gen_kind[k] == 5) && gen_beat[k] == 1)
+        if ((gen_kind[k] == 3 || gen_kind[k] == 5) && gen_beat[k] == short_beat(k))
           mac_rx_bytes[k*5 +: 5] = 5'd8;
         if (gen_kind[k] == 1)
           mac_rx_bytes[k*5 +: 5] = 5'd16;
@@ -931,6 +950,7 @@ module sulmona_pfc_tb;
       ctrl_rise = cycle;
     end
 
+    watch_control_edges();
     watch_phase();
     watch_axi();
     if (judging) begin
@@ -964,6 +984,22 @@ module sulmona_pfc_tb;
         fail("ctrl_phase is unknown");
     end
     last_phase = ctrl_phase;
+  endtask
+
+  // The AXI outputs and irq come from ctrl_clk registers, so they change only just after a ctrl_clk
+  // edge, and ctrl_phase must have marked the core cycle that ended on it.
+  task automatic watch_control_edges();
+    logic [41:0] outputs;
+    outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp, s_axi_rdata, irq};
+    if (judging && outputs != control_outputs && !last_phase) begin
+      phase_misses++;
+      if (phase_misses <= 2)
+        fail($sformatf("AXI outputs changed after core edge %0d, in whose cycle ctrl_phase was low (AW/W/B/AR/R ready-valid %b%b%b%b%b, were %b%b%b%b%b, irq %b, was %b)",
+                       cycle - 1, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid,
+                       control_outputs[41], control_outputs[40], control_outputs[39], control_outputs[36], control_outputs[35],
+                       irq, control_outputs[0]));
+    end
+    control_outputs = outputs;
   endtask
 
   task automatic watch_axi();
@@ -1137,7 +1173,7 @@ module sulmona_pfc_tb;
       admit_cell(k);
     rx_length[k] += bytes;
     rx_beat[k]++;
-    if ((gen_kind[k] == 3 || gen_kind[k] == 5) && rx_beat[k] == 2)
+    if ((gen_kind[k] == 3 || gen_kind[k] == 5) && rx_beat[k] == short_beat(k) + 1)
       close_broken_frame(k);
     else if (rx_length[k] > MAX_FRAME)
       close_broken_frame(k);
@@ -1209,7 +1245,8 @@ module sulmona_pfc_tb;
     tx_last_data[k] = data;
     tx_last_ctl[k] = control;
     if (tx_open[k] && ready && !valid)
-      fail($sformatf("port %0d: a gap inside frame %08h with fab_tx_ready high", k, tx_frame[k].serial));
+      fail($sformatf("port %0d: fab_tx_valid low with fab_tx_ready high after beat %0d of %0d of frame %08h (priority %0d, %0d bytes)",
+                     k, tx_beat[k], beats_of(int'(tx_frame[k].length)), tx_frame[k].serial, tx_frame[k].prio, tx_frame[k].length));
 
     // output stage
     if (shown)
@@ -1247,9 +1284,12 @@ module sulmona_pfc_tb;
       if (verbose > 0 && (verbose - 1) == k)
         $display("cycle %0d port %0d: frame %08h of %0d bytes leaves on priority %0d (count %0d)", cycle, k, tx_frame[k].serial,
                  tx_frame[k].length, prio, credit_count[k][prio]);
-      if (credit_count[k][prio] < 0)
+      // reported once per load, so that a test can still print its own figures
+      if (credit_count[k][prio] < 0 && !credit_overrun[k][prio]) begin
+        credit_overrun[k][prio] = 1'b1;
         fail($sformatf("port %0d priority %0d: frame %08h sent beyond the loaded credits (%0d)",
                        k, prio, tx_frame[k].serial, credit_count[k][prio]));
+      end
     end else if (!tx_open[k]) begin
       fail($sformatf("port %0d: beat without sop outside a frame", k));
       return;
@@ -1485,6 +1525,9 @@ module sulmona_pfc_tb;
         fail($sformatf("port %0d: pause request for lossy priority %0d", k, q));
       carried = last_carried[k][q];
       last_carried[k][q] = cycle;
+      if (value != 0 && !mac_xoff[k][q])
+        mac_xoff_at[k][q] = cycle;
+      mac_xoff[k][q] = value != 0;
       if (value == cfg_pause_time[k][q] && value != 0) begin
         if (d_xoff[k][q]) begin
           longint interval;
@@ -1854,6 +1897,7 @@ module sulmona_pfc_tb;
     fabric_returns[k][q] = 1'b0;
     repeat (2) @(negedge clk);
     credit_count[k][q] = cells & 10'h3FF;
+    credit_overrun[k][q] = 1'b0;
     credit_enabled[k][q] = 1'b1;
     credit_changed[k] = cycle;
     if (verbose > 0 && (verbose - 1) == k)
@@ -2124,18 +2168,9 @@ module sulmona_pfc_tb;
 
 `include "sulmona_pfc_tests.svh"
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("max_cycles=%d", max_cycles));
-    void'($value$plusargs("verbose=%d", verbose));
-    void'($value$plusargs("fabric_reset_edge=%d", fabric_reset_edge));
-    void'($value$plusargs("port_reset_edge=%d", port_reset_edge));
-    rng = rng ^ 64'(mix32(32'(test_name.len())));
-    for (int i = 0; i < test_name.len(); i++)
-      rng = rng ^ (64'(test_name[i]) << (8 * (i % 8)));
-    void'(rnd());
-    power_up();
-    case (test_name)
+  task automatic run_test(string name);
+    /*verilator no_inline_task*/
+    case (name)
       "workload": test_workload();
       "pause": test_pause();
       "admission": test_admission();
@@ -2147,8 +2182,48 @@ module sulmona_pfc_tb;
       "bridge": test_bridge();
       "registers": test_registers();
       "random": test_random();
-      default: fail($sformatf("no test named %s", test_name));
+      "ctrl_phase": test_ctrl_phase();
+      "gapless": test_gapless();
+      "free_cells": test_free_cells();
+      "headroom": test_headroom();
+      "credit_write": test_credit_write();
+      default: fail($sformatf("no test named %s", name));
     endcase
+  endtask
+
+  // +test takes one name or a list separated by commas, run in order with a core reset between
+  // them. ctrl_phase powers the block up its own way, so it can only come first.
+  initial begin
+    string names [$];
+    int start;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($value$plusargs("verbose=%d", verbose));
+    void'($value$plusargs("fabric_reset_edge=%d", fabric_reset_edge));
+    void'($value$plusargs("port_reset_edge=%d", port_reset_edge));
+    rng = rng ^ 64'(mix32(32'(test_name.len())));
+    for (int i = 0; i < test_name.len(); i++)
+      rng = rng ^ (64'(test_name[i]) << (8 * (i % 8)));
+    void'(rnd());
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        names.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    if (names[0] != "ctrl_phase")
+      power_up();
+    foreach (names[i]) begin
+      if (i > 0) begin
+        if (names[i] == "ctrl_phase") begin
+          fail("ctrl_phase powers the block up, so it must come first in the list");
+          continue;
+        end
+        pulse_reset(1'b1, 1'b0, CORE_RESET_CYCLES);
+        wait_cycles(20);
+      end
+      run_test(names[i]);
+    end
     finish_run();
   end
 

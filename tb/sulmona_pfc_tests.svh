@@ -1859,3 +1859,327 @@
     for (int k = 0; k < PORTS; k++)
       check_counters(k);
   endtask
+
+  // ctrl_phase from a power-up state that no common reset has set: the core reset alone, then the
+  // control reset alone, and accesses by the master, which follows ctrl_phase. The AXI edge check
+  // of the monitor judges every change of the AXI outputs from then on. The run that holds this
+  // test starts from random register values, with a seed under which the divider's enable and
+  // ctrl_phase registers power up unequal.
+  task automatic test_ctrl_phase();
+    /*verilator no_inline_task*/
+    int changes;
+    logic [41:0] outputs;
+    reset_model(1'b1);
+    axi_idle();
+    rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+    wait_cycles(6);
+    pulse_reset(1'b1, 1'b0, CORE_RESET_CYCLES);
+    wait_cycles(19);
+    pulse_reset(1'b0, 1'b1, CONTROL_RESET_CYCLES);
+    judging = 1'b1;
+    wait_cycles(8);
+
+    changes = 0;
+    fork
+      begin
+        expect_reg(ID, 32'h5046_0100);
+        set_prio(3, 5, GMIN, 33);
+        expect_reg(prio_addr(3, 5, GMIN), 33);
+        write_reg(IRQ_MASK, 32'h5A);
+        expect_reg(IRQ_MASK, 32'h5A);
+        expect_reg(QUANTA_PERIOD, 32'h0004_5A1D);
+        write_reg(IRQ_MASK, 32'h0);
+      end
+      begin
+        outputs = {s_axi_awready, s_axi_bvalid, s_axi_arready, s_axi_rvalid};
+        repeat (400) begin
+          @(negedge clk);
+          if ({s_axi_awready, s_axi_bvalid, s_axi_arready, s_axi_rvalid} != outputs[3:0])
+            changes++;
+          outputs[3:0] = {s_axi_awready, s_axi_bvalid, s_axi_arready, s_axi_rvalid};
+        end
+      end
+    join
+    if (changes < 8)
+      fail($sformatf("only %0d changes of the AXI handshake outputs to judge ctrl_phase by", changes));
+    if (phase_misses > 0)
+      fail($sformatf("ctrl_phase was low before %0d changes of the AXI outputs after the core reset and the control reset alone", phase_misses));
+    wait_cycles(20);
+  endtask
+
+  // Frames of 1 to 48 bytes of random priority back to back, then the same with every 25th frame
+  // cut by a new sop after 2 to 5 cells, whose returns keep the link manager busy, then long frames
+  // among short ones. The monitor fails every cycle inside a started frame with fab_tx_ready high
+  // and fab_tx_valid low.
+  task automatic test_gapless();
+    /*verilator no_inline_task*/
+    int sizes [$];
+    int prios [$];
+    int long_sizes [6];
+    for (int i = 1; i <= 48; i++)
+      sizes.push_back(i);
+    prios = '{0, 1, 2, 3, 4, 5, 6, 7};
+    long_sizes = '{1518, 9216, 4000, 300, 2000, 129};
+    credits_everywhere(prios, 500);
+    for (int k = 0; k < PORTS; k++)
+      auto_traffic(k, sizes, prios);
+    wait_cycles(1500);
+    stop_traffic();
+
+    for (int k = 0; k < PORTS; k++)
+      for (int i = 0; i < 1200; i++)
+        if (i % 25 == 0)
+          send_broken(k, rnd_range(0, 7), 2, 2000, rnd_range(9, 40));
+        else
+          send(k, rnd_range(0, 7), rnd_range(1, 48));
+    for (int k = 0; k < PORTS; k++)
+      wait_sent(k);
+
+    for (int k = 0; k < PORTS; k++)
+      for (int i = 0; i < 6; i++) begin
+        send(k, (k + i) % PRIOS, long_sizes[i]);
+        for (int j = 0; j < 3; j++)
+          send(k, (k + i + j + 1) % PRIOS, 1 + (7 * (i + j)) % 48);
+      end
+    drain_all(1'b1);
+  endtask
+
+  // A long dropped frame and three short ones walk their cells back while six one-cell frames of
+  // other priorities arrive, with the buffer nearly empty. Ports 0 to 3 drop by admission, ports 4
+  // to 7 by framing errors: an oversize frame and frames cut by a short middle beat.
+  task automatic free_cells_port(int k);
+    /*verilator no_inline_task*/
+    bit framing;
+    int p;
+    int cut [3];
+    int others [4];
+    int base;
+    int delivered;
+    int drops;
+    int waited;
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] free_cells;
+    string cause;
+    framing = k >= 4;
+    cause = framing ? "frames cut by framing errors" : "frames dropped by admission";
+    p = k;
+    cut = '{5, 12, 20};
+    for (int i = 0; i < 4; i++)
+      others[i] = (k + 4 + i) % PRIOS;
+    set_port(k, SHARED_SIZE, 0);
+    set_prio(k, p, GMIN, framing ? 72 : 71);
+    for (int i = 1; i <= 3; i++)
+      set_prio(k, (k + i) % PRIOS, GMIN, framing ? 3 : 1);
+    for (int q = 0; q < PRIOS; q++)
+      load_credit(k, q, 400);
+
+    base = 0;
+    foreach (others[i])
+      base += n_delivered[k][others[i]];
+    if (framing)
+      send_broken(k, p, 4, 9232);
+    else
+      send(k, p, 9216);
+    for (int i = 1; i <= 3; i++)
+      if (framing)
+        send_broken(k, (k + i) % PRIOS, 5, 400, cut[i - 1]);
+      else
+        send(k, (k + i) % PRIOS, rnd_range(129, 256));
+    for (int i = 0; i < 6; i++)
+      send(k, others[i % 4], rnd_range(1, 128), rnd_range(0, 4));
+    wait_sent(k);
+    read_reg(port_addr(k, FREE_CELLS), free_cells);
+
+    waited = 0;
+    delivered = 0;
+    while (delivered < 6 && waited < 600) begin
+      @(negedge clk);
+      waited++;
+      delivered = -base;
+      foreach (others[i])
+        delivered += n_delivered[k][others[i]];
+    end
+    drops = 0;
+    foreach (others[i]) begin
+      read_reg(prio_addr(k, others[i], DROP_FRAMES), data);
+      drops += int'(data);
+    end
+    read_reg(port_addr(k, INT_STATUS), status);
+    if (delivered != 6 || drops != 0 || status[9])
+      fail($sformatf("port %0d: %0d of 6 one-cell frames of priorities %0d %0d %0d %0d delivered, their DROP_FRAMES sum to %0d, INT_STATUS %03h, FREE_CELLS %0d, after %s",
+                     k, delivered, others[0], others[1], others[2], others[3], drops, status, free_cells, cause));
+
+    // Frames that the block refused would hold up the drain, so the bench forgets them.
+    if (delivered != 6)
+      foreach (others[i]) begin
+        counters_loose[k][others[i]] = 1'b1;
+        while (expected[k*PRIOS+others[i]].size() > 0) begin
+          void'(expected[k*PRIOS+others[i]].pop_front());
+          n_dropped[k][others[i]]++;
+        end
+      end
+    drain(k);
+    check_drained(k, p);
+    if (!framing)
+      check_counts_of(k, p);
+  endtask
+
+  task automatic test_free_cells();
+    /*verilator no_inline_task*/
+    for (int k = 0; k < PORTS; k++) begin
+      running++;
+      fork
+        automatic int port = k;
+        begin
+          free_cells_port(port);
+          running--;
+        end
+      join_none
+    end
+    wait_running();
+    check_all_credits();
+  endtask
+
+  // A lossless priority q first takes headroom behind a lossy priority p that holds half the pool:
+  // three frames of 1,024 bytes, then a largest frame that crosses into XOFF on its ninth cell and
+  // runs on into the headroom. p drains and frees the pool, and a largest frame of q follows. The
+  // MAC obeys pause 96 cycles (12 cells) after it takes an XOFF.
+  task automatic headroom_port(int k);
+    /*verilator no_inline_task*/
+    int p;
+    int q;
+    int waited;
+    logic [31:0] data;
+    int headroom_used;
+    p = k;
+    q = (k + 1) % PRIOS;
+    set_port(k, SHARED_SIZE, 200);
+    set_port(k, LOSSLESS, 1 << q);
+    for (int i = 0; i < PRIOS; i++)
+      set_prio(k, i, GMIN, 0);
+    set_prio(k, q, SHIFT, 1);
+    set_prio(k, q, HEADROOM, 84);
+    set_prio(k, q, HYSTERESIS, 4);
+    set_prio(k, p, SHIFT, 0);
+    load_credit(k, p, 0);
+    load_credit(k, q, 0);
+    mac_reaction[k] = 96;
+
+    for (int i = 0; i < 10; i++)
+      send(k, p, 1280);
+    wait_sent(k);
+    wait_cycles(40);
+    check_occupancy(k, p, 100, 0);
+    for (int i = 0; i < 3; i++)
+      send(k, q, 1024, 2);
+    send(k, q, 9216, 2);
+    wait_sent(k);
+    wait_cycles(60);
+    read_reg(prio_addr(k, q, OCCUPANCY), data);
+    headroom_used = int'(data[25:16]);
+    if (!mac_xoff[k][q] || headroom_used < 47)
+      fail($sformatf("port %0d priority %0d: XOFF taken %0d, %0d headroom cells in use, the case needs XOFF and more than 46",
+                     k, q, mac_xoff[k][q], headroom_used));
+
+    // p drains, then the MAC sends a largest frame of q as soon as it may
+    load_credit(k, p, 300);
+    waited = 0;
+    while (n_delivered[k][p] < 10 && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+    send(k, q, 9216);
+    wait_cycles(800);
+    load_credit(k, q, 300);
+    drain(k);
+    read_reg(prio_addr(k, q, DROP_FRAMES), data);
+    if (data != 0 || n_delivered[k][q] != 5)
+      fail($sformatf("port %0d priority %0d: DROP_FRAMES reads %0d and %0d of 5 frames left, with HEADROOM 84 and %0d headroom cells in use at the first XOFF",
+                     k, q, data, n_delivered[k][q], headroom_used));
+    check_drained(k, q);
+    mac_reaction[k] = -1;
+  endtask
+
+  task automatic test_headroom();
+    /*verilator no_inline_task*/
+    for (int k = 0; k < PORTS; k++) begin
+      running++;
+      fork
+        automatic int port = k;
+        begin
+          headroom_port(port);
+          running--;
+        end
+      join_none
+    end
+    wait_running();
+  endtask
+
+  // CREDIT written while a grant holds every credit of the count, with 118 frames of one cell
+  // still queued behind the two in the output stage. From the write on, at most the written count
+  // may leave besides those two, and the count then reads what was written less what left after it.
+  task automatic credit_write_port(int k);
+    /*verilator no_inline_task*/
+    int q;
+    int written;
+    int base;
+    int sent;
+    int reads;
+    logic [31:0] data;
+    int values [3];
+    values = '{39, 4, 40};
+    q = (k + 2) % PRIOS;
+    written = values[k % 3];
+    fabric_returns[k][q] = 1'b0;
+    stall_mode[k] = 3;
+    load_credit(k, q, 300);
+    for (int i = 0; i < 120; i++)
+      send(k, q, 1 + (7 * i) % 16);
+    wait_sent(k);
+    wait_cycles(40);
+    reads = 0;
+    do begin
+      read_reg(credit_addr(k, q), data);
+      reads++;
+    end while (data[9:0] != 0 && reads < 20);
+    if (data[9:0] != 0)
+      fail($sformatf("port %0d priority %0d: CREDIT still reads %0d with 120 frames queued", k, q, data[9:0]));
+
+    load_credit(k, q, written);
+    credit_count[k][q] += 2;
+    wait_cycles(4);
+    base = n_delivered[k][q];
+    stall_mode[k] = 0;
+    wait_cycles(600);
+    sent = n_delivered[k][q] - base;
+    read_reg(credit_addr(k, q), data);
+    if (sent > written + 2)
+      fail($sformatf("port %0d priority %0d: %0d cells left after CREDIT was written with %0d under a grant, at most %0d may (2 held in the output stage), and CREDIT reads %0d",
+                     k, q, sent, written, written + 2, data[9:0]));
+    else if (sent >= 2 && data[9:0] != 10'(written + 2 - sent))
+      fail($sformatf("port %0d priority %0d: CREDIT reads %0d after it was written with %0d and %0d cells left after the write, expected %0d",
+                     k, q, data[9:0], written, sent - 2, written + 2 - sent));
+
+    fabric_returns[k][q] = 1'b1;
+    load_credit(k, q, 1023);
+    drain(k);
+  endtask
+
+  task automatic test_credit_write();
+    /*verilator no_inline_task*/
+    for (int k = 0; k < PORTS; k++) begin
+      running++;
+      fork
+        automatic int port = k;
+        begin
+          credit_write_port(port);
+          running--;
+        end
+      join_none
+    end
+    wait_running();
+    check_all_credits();
+  endtask
