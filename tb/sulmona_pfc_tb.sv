@@ -699,7 +699,8 @@ module sulmona_pfc_tb;
         m_cross_at[k][q] = crossing;
         if (cfg_watchdog[k][q] != 0)
           m_fire_at[k][q] = cycle + longint'(real'(cfg_watchdog[k][q]) * quantum_cycles());
-      end else if (m_xoff[k][q] && (m_occ[k][q] <= cfg_gmin[k][q] || used + cfg_hysteresis[k][q] < threshold)) begin
+      end else if (m_xoff[k][q] && (m_occ[k][q] <= cfg_gmin[k][q]
+                                    || (m_headroom_used[k][q] == 0 && used + cfg_hysteresis[k][q] < threshold))) begin
         m_xoff[k][q] = 1'b0;
         m_toggle_at[k][q] = cycle;
         m_fire_at[k][q] = -1;
