@@ -60,14 +60,15 @@ TOP_VIEWS=build/sulmona_pfc/abstract
 # The mutants take longest: their build, then about fifty mutants, with
 # proofs for the survivors and for those that may be equivalent.
 mutants_lane() {
-  signoff_step mutants_top run signoff/sulmona_pfc.toml -D port_views=$TOP_VIEWS --only mutants -j 7 \
+  signoff_step mutants_top run signoff/sulmona_pfc.toml -D port_views=$TOP_VIEWS --only mutants -j 8 \
     --out "$out/sulmona_pfc.mutants"
 }
 
-# The partition's stages keep about one thread busy, so two are enough. Once
+# The partition's global placement sets this lane's length, and the other
+# lanes but the mutants end within six minutes, so it gets four threads. Once
 # it is placed, its early run takes one of them beside legalization.
 flow_lane() {
-  if ! step flow_port make --no-print-directory NUM_CORES=2 pfc_port-5_gpl; then
+  if ! step flow_port make --no-print-directory NUM_CORES=4 pfc_port-5_gpl; then
     not_run place_port flow_port
     not_run floorplan flow_port
     not_run early_port flow_port
@@ -76,7 +77,7 @@ flow_lane() {
   signoff_step early_port run signoff/pfc_port.toml --early build/pfc_port/5_gpl.odb -j 1 \
     --out "$out/pfc_port.early" > "$out/early_port.lane" 2>&1 &
   local early=$!
-  if step place_port make --no-print-directory NUM_CORES=1 pfc_port-7_dpl; then
+  if step place_port make --no-print-directory NUM_CORES=3 pfc_port-7_dpl; then
     step floorplan python3 tests/check_floorplan.py
   else
     not_run floorplan place_port
@@ -86,11 +87,11 @@ flow_lane() {
 }
 
 top_lane() {
-  signoff_step bench_top run signoff/sulmona_pfc.toml -D port_views=$TOP_VIEWS --only lock,design,bench -j 2 \
+  signoff_step bench_top run signoff/sulmona_pfc.toml -D port_views=$TOP_VIEWS --only lock,design,bench -j 1 \
     --out "$out/sulmona_pfc"
-  if step synth_top make --no-print-directory TOP_THREADS=2 TOP_PORT_VIEWS=provisional sulmona_pfc-synth; then
+  if step synth_top make --no-print-directory TOP_THREADS=1 TOP_PORT_VIEWS=provisional sulmona_pfc-synth; then
     signoff_step early_top run signoff/sulmona_pfc.toml -D port_views=$TOP_VIEWS --early build/sulmona_pfc/1_synth.v \
-      -j 2 --out "$out/sulmona_pfc.early"
+      -j 1 --out "$out/sulmona_pfc.early"
   else
     not_run early_top synth_top
   fi
@@ -106,9 +107,9 @@ top_lane() {
 lane mutants "mutants_top" mutants_lane
 lane flow "flow_port place_port floorplan early_port" flow_lane
 lane coverage "coverage_top" signoff_step coverage_top run signoff/sulmona_pfc.toml -D port_views=$TOP_VIEWS \
-  --only coverage -j 2 --out "$out/sulmona_pfc.coverage"
+  --only coverage -j 1 --out "$out/sulmona_pfc.coverage"
 lane top "bench_top synth_top early_top" top_lane
-lane port "bench_port" signoff_step bench_port run signoff/pfc_port.toml --only lock,design,bench -j 2 \
+lane port "bench_port" signoff_step bench_port run signoff/pfc_port.toml --only lock,design,bench -j 1 \
   --out "$out/pfc_port"
 
 # tally

@@ -181,11 +181,11 @@ then five lanes side by side, each on a fixed number of threads, 15 in all:
 
 | Lane | Threads | Steps |
 |---|---|---|
-| Mutants | 7 | the top's `signoff run --only mutants` |
-| Flow | 2 | the partition flow through legalization, the floorplan check (which reads the legalized partition) and `signoff run --early` on the partition after global placement |
-| Coverage | 2 | the top's `signoff run --only coverage` |
-| Top | 2 | the top's `signoff run --only lock,design,bench`, its synthesis on partition views from the partition's RTL and pin plan, and its early run |
-| Partition | 2 | the partition's `signoff run --only lock,design,bench` |
+| Mutants | 8 | the top's `signoff run --only mutants` |
+| Flow | 4 | the partition flow through legalization, the floorplan check (which reads the legalized partition) and `signoff run --early` on the partition after global placement |
+| Coverage | 1 | the top's `signoff run --only coverage` |
+| Top | 1 | the top's `signoff run --only lock,design,bench`, its synthesis on partition views from the partition's RTL and pin plan, and its early run |
+| Partition | 1 | the partition's `signoff run --only lock,design,bench` |
 
 It ends with a line `N passed, N failed`, and a step whose input failed
 counts as failed. The top's bench, coverage and mutants run as separate
