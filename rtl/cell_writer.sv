@@ -22,6 +22,7 @@ module cell_writer (
   input  logic [8:0]   alloc_cell,
   output logic         alloc_take,
 
+  input  logic [2:0]   rd_bank,
   output logic         wr_valid,
   output logic [2:0]   wr_bank,
   output logic [7:0]   wr_row,
@@ -70,6 +71,10 @@ module cell_writer (
   logic        keep;
   logic [8:0]  word_cell;
   logic        cut;
+  logic [2:0]  word_bank;
+  logic        one_word;
+  logic        moved;
+  logic [8:0]  second_next;
 
   // frame state as this beat sees it
   assign live = beat_sop | open;
@@ -133,10 +138,19 @@ module cell_writer (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
+      one_word <= 1'b0;
     end else begin
       wr_valid <= keep & (beat_slot[0] | beat_eop);
+      one_word <= keep & beat_eop & (new_len <= 14'd32);
     end
   end
+
+  // A frame of one word is written to word 1 instead of word 0 when the read wants word 0's bank
+  // in this cycle, so that a one-word write never takes the read's bank. The commit hands the choice
+  // to dequeue in its second-cell field, which a one-cell frame does not otherwise use.
+  assign moved = one_word & (rd_bank == {word_bank[2], 2'd0});
+  assign wr_bank = {word_bank[2], moved ? 2'd1 : word_bank[1:0]};
+  assign commit_next = one_word ? {8'd0, moved} : second_next;
 
   always_ff @(posedge clk) begin
     if (beat_valid & !beat_slot[0]) begin
@@ -146,7 +160,7 @@ module cell_writer (
       wr_data[255:128] <= beat_data;
     end
     if (keep) begin
-      wr_bank <= {word_cell[0], beat_slot[2:1]};
+      word_bank <= {word_cell[0], beat_slot[2:1]};
       wr_row <= word_cell[8:1];
     end
   end
@@ -174,7 +188,7 @@ module cell_writer (
     commit_prio <= beat_prio;
     commit_cell <= (base_cells == 7'd0) ? alloc_cell : first;
     commit_len_m1 <= base_len + 14'(beat_bytes - 5'd1);
-    commit_next <= (base_cells == 7'd1 & alloc_take) ? alloc_cell : second;
+    second_next <= (base_cells == 7'd1 & alloc_take) ? alloc_cell : second;
     drop_prio <= prio;
     drop_first <= first;
     drop_second <= second;

@@ -382,7 +382,8 @@ module dequeue (
       e_prio <= d_prio[0];
       e_cur <= d_first[0];
       e_nxt <= d_second[0];
-      e_word <= '0;
+      // a one-word frame sits in the word that its second-cell field names
+      e_word <= (d_len_m1[0] < 14'd32) ? {1'b0, d_second[0][0]} : 2'd0;
       e_rem <= d_len_m1[0] + 14'd1;
       e_sop <= 1'b1;
       e_need <= (d_len_m1[0] >= 14'(16 * LEAD)) ? 4'(LEAD) : 4'(d_len_m1[0][13:4]) + 4'd1;

@@ -165,6 +165,7 @@ module pfc_port #(
   logic [2:0]   ev_rx_prio;
   logic         ev_drop_frame;
   logic [2:0]   ev_drop_prio;
+  logic [2:0]   rd_bank;
 
   cell_writer u_cell_writer (
     .clk           (clk),
@@ -181,6 +182,7 @@ module pfc_port #(
     .adm_admit     (adm_admit),
     .alloc_cell    (alloc_cell),
     .alloc_take    (alloc_take),
+    .rd_bank       (rd_bank),
     .wr_valid      (wr_valid),
     .wr_bank       (wr_bank),
     .wr_row        (wr_row),
@@ -207,7 +209,6 @@ module pfc_port #(
 
   // cell buffer
   logic         rd_valid;
-  logic [2:0]   rd_bank;
   logic [7:0]   rd_row;
   logic         rd_grant;
   logic [255:0] rd_data;
