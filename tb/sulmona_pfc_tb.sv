@@ -2185,6 +2185,7 @@ module sulmona_pfc_tb;
       "random": test_random();
       "ctrl_phase": test_ctrl_phase();
       "gapless": test_gapless();
+      "gapless_skew": test_gapless_skew();
       "free_cells": test_free_cells();
       "headroom": test_headroom();
       "credit_write": test_credit_write();

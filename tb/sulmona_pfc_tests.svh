@@ -1945,6 +1945,48 @@
     drain_all(1'b1);
   endtask
 
+  // Frames of priorities 1 and 2 arrive in turn, so each priority's cells are of one parity, and
+  // wait behind zero credits with a jumbo frame of priority 3. Priority 1 then drains, which leaves
+  // 40 more free cells of its parity than of the other, and one-beat frames arrive back to back
+  // while the jumbo frame leaves. They all take cells of that parity, and their commits write its
+  // link memory in every cycle, so the jumbo frame's reads of its next cells' link words wait. No
+  // frame may stop part way.
+  task automatic test_gapless_skew();
+    /*verilator no_inline_task*/
+    for (int k = 0; k < PORTS; k++) begin
+      for (int q = 1; q < 4; q++)
+        load_credit(k, q, 0);
+      for (int q = 4; q < PRIOS; q++)
+        load_credit(k, q, 500);
+    end
+    for (int k = 0; k < PORTS; k++) begin
+      for (int i = 0; i < 40; i++) begin
+        send(k, 1, 16, 2);
+        send(k, 2, 16, 2);
+      end
+      send(k, 3, 9216 - 128 * k);
+    end
+    for (int k = 0; k < PORTS; k++)
+      wait_sent(k);
+    wait_cycles(50);
+
+    for (int k = 0; k < PORTS; k++)
+      load_credit(k, 1, 500);
+    wait_cycles(300);
+    for (int k = 0; k < PORTS; k++)
+      load_credit(k, 3, 500);
+    wait_cycles(20);
+    for (int k = 0; k < PORTS; k++)
+      for (int i = 0; i < 60; i++)
+        send(k, 4 + i % 4, 1 + (i * 5) % 16);
+    wait_cycles(1500);
+
+    for (int k = 0; k < PORTS; k++)
+      for (int q = 0; q < PRIOS; q++)
+        load_credit(k, q, 500);
+    drain_all(1'b1);
+  endtask
+
   // A long dropped frame and three short ones walk their cells back while six one-cell frames of
   // other priorities arrive, with the buffer nearly empty. Ports 0 to 3 drop by admission, ports 4
   // to 7 by framing errors: an oversize frame and frames cut by a short middle beat.

@@ -19,7 +19,7 @@ CHECK_PORT_START_DB ?= $(PORT_BUILD)/4_scan.odb
 CHECK_TOP_START_DB ?= $(TOP_BUILD)/4_scan.odb
 
 .PHONY: checks check-xprop check-xprop-netlist check-scan check-scan-port check-scan-top \
-  check-slvt check-util check-cases
+  check-slvt check-util check-cases check-gapless-skew
 
 checks: check-xprop check-xprop-netlist check-scan check-slvt check-util
 
@@ -64,6 +64,22 @@ check-slvt:
 check-util:
 	timeout 10m python3 tests/check_cells.py util --level pfc_port --db $(CHECK_PORT_START_DB)
 	timeout 10m python3 tests/check_cells.py util --level sulmona_pfc --db $(CHECK_TOP_START_DB)
+
+# gap-free fabric frames with the free cells skewed to one parity
+# The bench is built from the design's file lists, as sign-off builds it. The
+# run shows a known limitation and fails, so sign-off does not run it.
+GAPLESS_SKEW := $(CHECKS)/gapless_skew
+BENCH_FILES = $(shell python3 -c "import json; d = json.load(open('designs/sulmona_pfc.json')); \
+  print(' '.join(d['files'] + d['bench']['files']))")
+
+check-gapless-skew: $(CHECK_MODEL_FILES)
+	@mkdir -p $(GAPLESS_SKEW)
+	timeout 20m verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module sulmona_pfc_tb \
+	  -Itb $(CHECK_MODEL_FILES) $(BENCH_FILES) -Mdir $(GAPLESS_SKEW)/obj > $(GAPLESS_SKEW)/build.log 2>&1 \
+	  || { tail -20 $(GAPLESS_SKEW)/build.log; exit 1; }
+	timeout 10m $(GAPLESS_SKEW)/obj/Vsulmona_pfc_tb +verilator+seed+1 +test=gapless_skew > $(GAPLESS_SKEW)/run.log 2>&1; \
+	  grep -m 3 '^BENCH' $(GAPLESS_SKEW)/run.log; \
+	  test "$$(grep -v '^- ' $(GAPLESS_SKEW)/run.log | tail -1)" = "BENCH PASS"
 
 # bad inputs
 # Each check runs once on a case from tests/cases and must fail there with
