@@ -217,10 +217,18 @@ with the bytes and priority it arrived with. Bytes past ``fab_tx_bytes`` in
 the last beat are not defined. Frames of one priority leave a port in the
 order in which they arrived. Between priorities the order is the scheduler's.
 ``fab_tx_valid`` and the beat stay unchanged while ``fab_tx_ready`` is low.
-Once a frame has started, its beats follow without gaps whenever
-``fab_tx_ready`` is high, so a frame never stops part way for lack of data or
-credit. A port starts a frame only once it has read all the frame's beats
-from its buffer, or the first six beats of a frame longer than 96 bytes.
+A port starts a frame only when the rest of its grant covers the whole frame,
+and only once it has read all the frame's beats from its buffer, or the first
+six beats of a frame longer than 96 bytes. A started frame therefore never
+stops part way for lack of credit. Once a frame of up to six beats has
+started, its beats follow without gaps whenever ``fab_tx_ready`` is high.
+
+A longer frame follows in the same way, except that it can stop part way
+while the link word of its next cell waits behind writes to the link memory.
+This can happen when frames of at most 16 bytes arrive back to back while the
+buffer has many more free cells of one parity (even or odd cell numbers) than
+of the other, or none of the other. It is a known limitation.
+
 Frames become visible to the scheduler only once their last beat has arrived
 (store and forward).
 

@@ -77,9 +77,17 @@ In one cycle one write and one read can proceed in two different banks. When
 both want the same bank, the write wins and the read waits. The read side runs
 ahead into an eight-beat egress buffer, and every word read gives two beats, so
 it has the bandwidth to make up a lost cycle. Eight beats cover the four-cycle
-refill loop and one cycle lost to a write. A read can wait longer, because
-one-beat frames arriving back to back in cells of one parity write the same
-bank in every cycle.
+refill loop and one cycle lost to a write.
+
+A read of a word loses at most one cycle to writes. Two writes fall in
+consecutive cycles only when the second holds a single last beat, which is
+either the same frame's next word, in another bank, or a frame of one beat.
+``cell_writer`` puts a frame of one word (at most 32 bytes) in word 1 of its
+cell instead of word 0 whenever the read wants word 0's bank in that cycle, so
+such a write never takes the read's bank, and a read refused in one cycle is
+granted in the next. The commit carries the chosen word in its second-cell
+field, which a one-cell frame does not otherwise use, and ``dequeue`` starts
+the frame's read at that word.
 
 Link words and free lists
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,7 +191,20 @@ The egress register starts a frame only once all its beats have been read, or
 the first six beats of a longer frame, so a frame of up to six beats never
 waits on a read once it has started. A longer frame starts with the lead that
 the egress buffer keeps in steady state. A lead of six beats keeps the transmit
-side at full rate, and eight would not.
+side at full rate, and eight would not. The lead covers the one cycle that a
+read can lose to a write (see Cells and banks).
+
+It does not cover a long wait for the link word of the frame's next cell. A
+link memory serves its queued writes before its reads, and every commit writes
+the link word of the first cell of the frame before it in its priority. The
+allocator takes the parity with more free cells. When one parity has many more
+free cells than the other, or the other has none, frames of at most 16 bytes
+arriving back to back therefore take cells of one parity only, and their
+commits write that parity's link memory in every cycle. The frame's next link
+word then waits until the burst ends or the free cells are level again, and a
+longer frame stops part way on ``fab_tx_``. This is a known limitation
+(Sulmona-PFC interface, Fabric transmit). The testbench's ``gapless_skew`` run
+builds the case and fails on it, and it is kept out of the sign-off runs.
 
 Every signal between a partition and the top is registered at both ends,
 except ``fab_tx_ready``, which the partition uses straight from its pin. The
