@@ -4,8 +4,8 @@
 // cell goes back to the link manager once its last word is read, and counts as sent for
 // admission when its last beat leaves. The link word of the cell after next is fetched
 // ahead, so the chain is always known a cell before the reads need it. A grant of zero
-// bytes is a credit write: it revokes the grants of its priority, and two cycles later
-// the done report returns the written count less the cells started and not yet sent.
+// bytes is a credit write: it revokes the grants of its priority, and frames started
+// beyond the written count wait in the egress register until a later grant pays for them.
 module dequeue (
   input  logic         clk,
   input  logic         rst_n,
@@ -92,6 +92,35 @@ module dequeue (
   logic [7:0]  in_flight [8];
   logic [6:0]  start_cells_m1;
 
+  // frames held after a credit write
+  logic [7:0]  hold;
+  logic [7:0]  owed [8];
+  logic        parked;
+  logic        park_take;
+  logic        retract;
+  logic        unpark;
+  logic        a_hold;
+  logic        a_pending;
+  logic        pay_all;
+  logic        pay_parked;
+  logic [10:0] owed_left;
+  logic [10:0] parked_left;
+  logic [7:0]  owed_after;
+  logic        hold_end;
+  logic        update_over;
+  logic [7:0]  update_committed;
+  logic [7:0]  update_waiting;
+  logic [8:0]  update_rest;
+  logic [6:0]  e_cells_m1;
+  logic [6:0]  m1_cells_m1;
+  logic [6:0]  m2_cells_m1;
+  logic [6:0]  f_cells_m1 [EGRESS];
+  logic [6:0]  tx_cells_m1;
+  logic        sop_sent;
+  logic [6:0]  sop_sent_cells_m1;
+  logic [6:0]  tx_left;
+  logic [2:0]  tx_left_prio;
+
   // started frames waiting for the read engine
   logic [2:0]  d_prio [2];
   logic [8:0]  d_first [2];
@@ -161,9 +190,12 @@ module dequeue (
   assign fits = ({2'd0, hd_len_m1} < a_rem_bytes) & ({3'd0, hd_cells_m1} < a_rem_cells);
 
   // A start reaches the link manager a cycle later, so the head seen in that cycle is
-  // still the frame just started; we neither start nor end a grant on it.
-  assign start_now = a_valid & hd_ready & fits & (d_cnt != 2'd2) & !start_valid;
-  assign a_end = a_valid & !start_valid & ((hd_ready & !fits) | frames_none[a_prio]) & !update_answer;
+  // still the frame just started; we neither start nor end a grant on it. A grant held
+  // up by a full descriptor queue behind a parked frame ends, so that the grant paying
+  // for that frame can follow.
+  assign start_now = a_valid & hd_ready & fits & (d_cnt != 2'd2) & !start_valid & !a_hold;
+  assign a_end = a_valid & !start_valid & !update_answer &
+                 (a_hold ? hold_end : ((hd_ready & !fits) | frames_none[a_prio] | (parked & (d_cnt == 2'd2))));
   assign a_load = (!a_valid | a_end) & (g_cnt != 2'd0);
 
   // credit writes
@@ -223,6 +255,10 @@ module dequeue (
         a_rem_cells <= 10'd0;
       end else if (start_now) begin
         a_rem_cells <= a_rem_cells + ~10'(hd_cells_m1);
+      end else if (pay_all) begin
+        a_rem_cells <= owed_left[9:0];
+      end else if (pay_parked) begin
+        a_rem_cells <= parked_left[9:0];
       end
       if (start_now) begin
         a_rem_bytes <= a_rem_bytes + ~16'(hd_len_m1);
@@ -234,7 +270,7 @@ module dequeue (
     start_cells_m1 <= hd_cells_m1;
     if (update_answer) begin
       deq_done_prio <= update_prio;
-      deq_done_cells <= update_left[10] ? 10'd0 : update_left[9:0];
+      deq_done_cells <= update_over ? (update_rest[8] ? 10'd0 : {2'd0, update_rest[7:0]}) : update_left[9:0];
     end else begin
       deq_done_prio <= a_prio;
       deq_done_cells <= a_cells - a_rem_cells;
@@ -245,8 +281,13 @@ module dequeue (
   // Answer to a credit write
   // The count goes back in the done report two cycles after the revoke, once the
   // last frame that the revoked grant started is in in_flight. A grant ending in
-  // that cycle reports a cycle later.
+  // that cycle reports a cycle later. If the written count covers every cell in
+  // flight, all of them are charged to it. Otherwise only the frame already on
+  // fab_tx_ is, and the frames behind it are held and owed.
   assign update_left = {1'b0, update_count} - {3'd0, in_flight[update_prio]};
+  assign update_over = update_left[10];
+  assign update_waiting = in_flight[update_prio] - update_committed;
+  assign update_rest = {1'b0, update_count[7:0]} - {1'b0, update_committed};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -284,17 +325,26 @@ module dequeue (
   end
 
   // queue status
+  // A held priority shows its parked frame as its head, and nothing while that
+  // frame is still on its way to the egress register.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       qstat_ready <= '0;
       qstat_head_cells <= '0;
     end else begin
       for (int q = 0; q < 8; q++) begin
-        qstat_ready[q] <= !frames_none[q];
-        if (frames_none[q]) begin
-          qstat_head_cells[7*q +: 7] <= '0;
-        end else if (head_ready[q]) begin
-          qstat_head_cells[7*q +: 7] <= head_len_m1[14*q + 7 +: 7] + 7'd1;
+        if (hold[q]) begin
+          qstat_ready[q] <= parked & (fab_tx_prio == 3'(q));
+          if (parked & (fab_tx_prio == 3'(q))) begin
+            qstat_head_cells[7*q +: 7] <= tx_cells_m1 + 7'd1;
+          end
+        end else begin
+          qstat_ready[q] <= !frames_none[q];
+          if (frames_none[q]) begin
+            qstat_head_cells[7*q +: 7] <= '0;
+          end else if (head_ready[q]) begin
+            qstat_head_cells[7*q +: 7] <= head_len_m1[14*q + 7 +: 7] + 7'd1;
+          end
         end
       end
     end
@@ -488,7 +538,7 @@ module dequeue (
   assign f_nonempty = (f_wp != f_rp);
   assign f_take = f_nonempty & (!f_sop[f_rp[2:0]] |
                   ((beats_read >= f_need[f_rp[2:0]]) & ((beats_near >= 4'd2) | (f_need[f_rp[2:0]] == 4'd1))));
-  assign load = fab_tx_ready | !fab_tx_valid;
+  assign load = fab_tx_valid ? fab_tx_ready : !parked;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -499,7 +549,9 @@ module dequeue (
       sent_valid <= 1'b0;
     end else begin
       if (load) begin
-        fab_tx_valid <= f_take;
+        fab_tx_valid <= f_take & !park_take;
+      end else if (unpark | retract) begin
+        fab_tx_valid <= unpark;
       end
       if (load & f_take) begin
         f_rp <= f_rp + 4'd1;
@@ -521,6 +573,106 @@ module dequeue (
     end
     ev_tx_prio <= fab_tx_prio;
     sent_prio <= fab_tx_prio;
+  end
+
+  // Held frames
+  // A first beat of a held priority is loaded as parked, with fab_tx_valid low, and one
+  // offered but not taken when the revoke arrives is withdrawn. A grant of a held
+  // priority waits only while nothing is parked, because the next held frame is then
+  // on its way and needs no grant to get there.
+  assign a_hold = hold[a_prio];
+  assign a_pending = (update_seen | update_answer) & (update_prio == a_prio);
+  assign owed_left = {1'b0, a_rem_cells} - {3'd0, owed[a_prio]};
+  assign parked_left = {1'b0, a_rem_cells} + ~{4'd0, tx_cells_m1};
+  assign owed_after = owed[a_prio] + ~{1'b0, tx_cells_m1};
+  assign pay_all = a_valid & a_hold & !a_pending & !owed_left[10];
+  assign pay_parked = a_valid & a_hold & !a_pending & !pay_all & parked & (fab_tx_prio == a_prio) & !parked_left[10];
+  assign hold_end = !a_pending & !pay_all & !pay_parked & (parked | (a_rem_cells == 10'd0));
+
+  assign park_take = f_sop[f_rp[2:0]] & hold[f_prio[f_rp[2:0]]];
+  assign retract = fab_tx_sop & update_seen & (update_prio == fab_tx_prio);
+  assign unpark = parked & (!hold[fab_tx_prio] | ((pay_all | pay_parked) & (a_prio == fab_tx_prio)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parked <= 1'b0;
+    end else if (load) begin
+      parked <= f_take & park_take;
+    end else if (unpark) begin
+      parked <= 1'b0;
+    end else if (fab_tx_valid & retract) begin
+      parked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold <= '0;
+      for (int q = 0; q < 8; q++) begin
+        owed[q] <= 8'd0;
+      end
+    end else begin
+      for (int q = 0; q < 8; q++) begin
+        if (credit_update & (grant_prio == 3'(q))) begin
+          hold[q] <= 1'b1;
+        end else if (update_answer & (update_prio == 3'(q))) begin
+          hold[q] <= update_over & (update_waiting != 8'd0);
+          owed[q] <= update_over ? update_waiting : 8'd0;
+        end else if (pay_all & (a_prio == 3'(q))) begin
+          hold[q] <= 1'b0;
+          owed[q] <= 8'd0;
+        end else if (pay_parked & (a_prio == 3'(q))) begin
+          hold[q] <= owed_after != 8'd0;
+          owed[q] <= owed_after;
+        end
+      end
+    end
+  end
+
+  // Frame cells beside the first beat, down to the egress register
+  always_ff @(posedge clk) begin
+    if (e_take) begin
+      e_cells_m1 <= d_len_m1[0][13:7];
+    end
+    m1_cells_m1 <= e_cells_m1;
+    m2_cells_m1 <= m1_cells_m1;
+    if (m2_valid) begin
+      f_cells_m1[f_wp[2:0]] <= m2_cells_m1;
+    end
+    if (load) begin
+      tx_cells_m1 <= f_cells_m1[f_rp[2:0]];
+    end
+  end
+
+  // Cells of the frame on fab_tx_ not yet counted as sent. Frames on fab_tx_
+  // follow each other, so one count covers them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sop_sent <= 1'b0;
+      tx_left <= 7'd0;
+    end else begin
+      sop_sent <= fab_tx_valid & fab_tx_ready & fab_tx_sop;
+      tx_left <= tx_left + (sop_sent ? sop_sent_cells_m1 + 7'd1 : 7'd0) - 7'(sent_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sop_sent_cells_m1 <= tx_cells_m1;
+    if (sop_sent) begin
+      tx_left_prio <= sent_prio;
+    end
+  end
+
+  // Cells of the written priority already on fab_tx_ when the answer is formed
+  always_comb begin
+    update_committed = 8'd0;
+    if (sop_sent) begin
+      if (sent_prio == update_prio) begin
+        update_committed = {1'b0, sop_sent_cells_m1} + 8'd1;
+      end
+    end else if (tx_left_prio == update_prio) begin
+      update_committed = {1'b0, tx_left};
+    end
   end
 
 endmodule
