@@ -283,28 +283,36 @@ reserves credits on the same port and priority: both apply. A return in the
 same cycle as a register write to that count is lost, because the write
 sets the count.
 
-A write to ``CREDIT[k][q]`` also bounds what follows it while port ``k`` is
-sending priority ``q``. Every grant of that port and priority that is
-outstanding at the write, queued or being served, is revoked: it starts no
-further frame, and its unused cells are dropped rather than refunded. Frames
-that the port has already started still leave whole, because a frame is never
-cut, and their cells that have not yet left the port are charged to the
-written value. The count therefore becomes the written value less those cells
-(0 if they are more), plus the returns that follow, and later grants reserve
-from it as usual. The frames already started hold at most 225 cells (three
-frames of 72 cells, and nine beats past the read engine).
+A write to ``CREDIT[k][q]`` also bounds what port ``k`` sends of ``q`` after
+it. It takes effect in the port in the third core cycle after it sets the
+count (cycle X), which falls after the write is accepted on AXI and before it
+is answered. Every grant of that port and priority that is outstanding at the
+write, queued or being served, is revoked: it starts no further frame, and
+its unused cells are dropped rather than refunded. If the written value covers
+the cells of the frames of ``q`` that the port has started and that have not
+left by cycle X (at most 225: three frames of 72 cells, and nine beats past
+the read engine), those frames leave, and the count becomes the written value
+less their cells. Otherwise only the frame whose first beat entered the output
+stage by the end of cycle X leaves, because a frame is never cut, and the
+count becomes the written value less its cells still to leave (0 if they are
+more). The other started frames of ``q`` are held, and leave in order once
+later grants of ``q`` have paid for them from the count (see Scheduler).
 
-The charge covers exactly the cells that leave the port from the third core
-cycle after the write sets the count. That cycle falls after the write is
-accepted on AXI and before it is answered, so a cell that leaves before the
-write is accepted is never charged, and one that leaves after the answer
-always is. Any access that follows the write sees the count with the charge
-applied. From the write on, the cells of ``q`` that leave the port, less the
-cells returned, never exceed the written value when the frames already started
-fit in it. For example, with ``fab_tx_ready`` low, 300 credits reserved by a
-grant and 120 one-cell frames queued, a write of 39 lets exactly 39 cells leave
-the port (the two beats already in the output stage had left it before), and
+From cycle X on, the cells of ``q`` that leave the port, less the cells
+returned, therefore never exceed the written value, or the rest of a frame
+already in the output stage if that is larger. Once the frames that the count
+covers have left and no grant of ``q`` is outstanding, ``CREDIT[k][q]`` reads
+that bound less the cells of ``q`` that left from cycle X on, plus the
+returns. For example, with ``fab_tx_ready`` low, 300 credits reserved by a
+grant and 120 one-cell frames queued, a write of 4 lets exactly 4 cells leave
+the port after the two beats already held in the output stage, and
 ``CREDIT[k][q]`` then reads 0 until credits return.
+
+A held frame waits at the head of the port's egress buffer, so the port's
+other priorities wait behind it. This happens only after software writes a
+``CREDIT`` below the cells that the port had started. If the count can never
+cover the held frame, or ``QUANTUM[q]`` and the deficit are both 0, the port
+waits until ``CREDIT[k][q]`` is written again.
 
 Pause requests (per port)
 -------------------------
@@ -466,7 +474,12 @@ the grant covers the next frame's bytes and cells. Whatever the grant did
 not use is refunded: unused cells to the credit count, and unused bytes to
 the deficit while the priority still has frames queued. A priority with no
 frame queued loses its deficit. A grant whose credit count was written while
-it was outstanding refunds no cells (see Fabric credits). A priority whose
+it was outstanding refunds no cells (see Fabric credits). While a priority has
+frames held after such a write, its head frame is the first held frame, and
+it is eligible only once that frame has reached the head of the port's egress
+buffer. A grant of that priority pays for the held frames first, in order,
+from its cells and without bytes, and starts new frames only once all of them
+are paid. A priority whose
 deficit and ``QUANTUM[q]`` are both 0 is not visited, because its grant could
 send nothing. Up to two grants can be queued in a port, so
 the port moves from one grant to the next without a gap. Over a long

@@ -164,20 +164,45 @@ table clears the count, and the port's scheduler sends a grant of zero bytes
 for that priority, carrying the written value. A real grant never has zero
 bytes, since a priority without deficit or quantum is not picked. ``dequeue``
 takes it as a revoke: the priority's grant in service and any queued behind
-it get no cells left, so they start nothing more and end at the next head
-frame. ``dequeue`` also keeps, per priority, the cells of frames it has
-started that have not yet left (``in_flight``, at most 225). Two cycles after
-the revoke, once the last frame that the revoked grant could start is
-counted, it answers on ``deq_done_`` with the written value less
-``in_flight``, floored at 0, and a grant ending in that cycle reports a cycle
-later. The scheduler knows the answer by its fixed latency (six cycles from
-the table's write to ``done_valid_q``) and its priority by
-``deq_done_prio``, adds it to the count like a refund without touching the
-deficit, and drops the unused cells of every grant that it had queued for
-that priority when the write came. The bridge's handshake keeps register
-accesses well over seven cycles apart at the table (13 at the least in the
-testbench's bridge run), so the answer is in the count before any later
-access to it.
+it get no cells left, so they start nothing more. ``dequeue`` keeps, per
+priority, the cells of frames it has started that have not yet left
+(``in_flight``, at most 225), and it tracks the cells still to leave of the
+one frame on ``fab_tx_`` (``tx_left``), which needs the frame's cell count to
+travel with its first beat through the read pipeline and the egress buffer.
+Two cycles after the revoke, once the last frame that the revoked grant could
+start is counted, it answers on ``deq_done_``. If the written value covers
+``in_flight``, the answer is the written value less ``in_flight``. Otherwise
+the answer is the written value less the frame on ``fab_tx_`` (floored at 0),
+and the rest of ``in_flight`` becomes the priority's ``owed`` cells. A grant
+ending in that cycle reports a cycle later. The scheduler knows the answer by
+its fixed latency (six cycles from the table's write to ``done_valid_q``) and
+its priority by ``deq_done_prio``, adds it to the count like a refund without
+touching the deficit, and drops the unused cells of every grant that it had
+queued for that priority when the write came. The bridge's handshake keeps
+register accesses well over seven cycles apart at the table (13 at the least
+in the testbench's bridge run), so the answer is in the count before any
+later access to it.
+
+Owed frames are held where the port can still stop them, at the egress
+register. From the cycle after the revoke until the answer, and then while
+the priority owes cells, a first beat of that priority is loaded into the
+egress register as parked (``fab_tx_valid`` low), and one already offered
+and not taken in the first of those cycles is withdrawn. The egress buffer
+behind a parked beat stops, so the other priorities wait too. A parked frame
+is reported on ``qstat_`` as its priority's head, and nothing while the next
+owed frame is still on its way. A grant of an owing priority starts no frame.
+It pays all the owed cells at once when it covers them, or else the parked
+frame alone, and ends as soon as it can pay neither. It waits only while
+nothing is parked, because the next owed frame is then moving towards the
+egress register and nothing that it waits for depends on a grant. A grant of
+another priority that finds its descriptor queue full behind a parked frame
+ends too, so the paying grant behind it is never blocked. No new frame of an
+owing priority starts before its owed frames are paid, so a paid frame never
+sits behind an unpaid one, and the count can always reach the parked frame
+once credits return, provided the written value is at least the largest
+frame, as the interface already asks. The hold costs about 180 flip-flops per
+port (the cell count beside each first beat, ``owed`` and ``tx_left``) and
+one mux on the egress register's load.
 
 The egress register starts a frame only once all its beats have been read, or
 the first six beats of a longer frame, so a frame of up to six beats never
