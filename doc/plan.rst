@@ -173,7 +173,7 @@ Two cycles after the revoke, once the last frame that the revoked grant could
 start is counted, it answers on ``deq_done_``. If the written value covers
 ``in_flight``, the answer is the written value less ``in_flight``. Otherwise
 the answer is the written value less the frame on ``fab_tx_`` (floored at 0),
-and the rest of ``in_flight`` becomes the priority's ``owed`` cells. A grant
+and the priority is held while it has any other started frame. A grant
 ending in that cycle reports a cycle later. The scheduler knows the answer by
 its fixed latency (six cycles from the table's write to ``done_valid_q``) and
 its priority by ``deq_done_prio``, adds it to the count like a refund without
@@ -183,26 +183,29 @@ register accesses well over seven cycles apart at the table (13 at the least
 in the testbench's bridge run), so the answer is in the count before any
 later access to it.
 
-Owed frames are held where the port can still stop them, at the egress
-register. From the cycle after the revoke until the answer, and then while
-the priority owes cells, a first beat of that priority is loaded into the
-egress register as parked (``fab_tx_valid`` low), and one already offered
-and not taken in the first of those cycles is withdrawn. The egress buffer
-behind a parked beat stops, so the other priorities wait too. A parked frame
-is reported on ``qstat_`` as its priority's head, and nothing while the next
-owed frame is still on its way. A grant of an owing priority starts no frame.
-It pays all the owed cells at once when it covers them, or else the parked
-frame alone, and ends as soon as it can pay neither. It waits only while
-nothing is parked, because the next owed frame is then moving towards the
-egress register and nothing that it waits for depends on a grant. A grant of
-another priority that finds its descriptor queue full behind a parked frame
-ends too, so the paying grant behind it is never blocked. No new frame of an
-owing priority starts before its owed frames are paid, so a paid frame never
-sits behind an unpaid one, and the count can always reach the parked frame
-once credits return, provided the written value is at least the largest
-frame, as the interface already asks. The hold costs about 180 flip-flops per
-port (the cell count beside each first beat, ``owed`` and ``tx_left``) and
-one mux on the egress register's load.
+Held frames wait where the port can still stop them, at the egress register.
+From the cycle after the revoke until the answer, and then while the priority
+is held, a first beat of that priority is loaded into the egress register as
+parked (``fab_tx_valid`` low), and one already offered and not taken in the
+first of those cycles is withdrawn. The egress buffer behind a parked beat
+stops, so the other priorities wait too. A parked frame is reported on
+``qstat_`` as its priority's head, and nothing while the next held frame is
+still on its way. A grant of a held priority starts no frame. It pays for the
+parked frame of its priority when its cells cover it, and then waits for the
+next one, but only while nothing is parked, because a held frame moves towards
+the egress register without any grant. It ends as soon as its cells run out
+or the parked frame is one that it cannot pay. No
+frame of a held priority starts, so after a payment the held frames left are
+its ``in_flight`` less the frame on ``fab_tx_`` and the one just paid, and the
+hold ends when that reaches 0. A grant of another priority that finds its
+descriptor queue full behind a parked frame ends too, so the paying grant
+behind it is never blocked. A paid frame therefore never sits behind an unpaid
+one, and once credits return the count always reaches the parked frame,
+provided the written value is at least the largest frame, as the interface
+already asks. The hold costs about 110 flip-flops per port (mostly the cell
+count beside each first beat in the egress buffer, and ``tx_left``), one mux
+on the egress register's load, and one more term in the start and end of a
+grant.
 
 The egress register starts a frame only once all its beats have been read, or
 the first six beats of a longer frame, so a frame of up to six beats never

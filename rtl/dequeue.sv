@@ -94,18 +94,15 @@ module dequeue (
 
   // frames held after a credit write
   logic [7:0]  hold;
-  logic [7:0]  owed [8];
   logic        parked;
   logic        park_take;
   logic        retract;
   logic        unpark;
   logic        a_hold;
   logic        a_pending;
-  logic        pay_all;
   logic        pay_parked;
-  logic [10:0] owed_left;
   logic [10:0] parked_left;
-  logic [7:0]  owed_after;
+  logic [7:0]  held_after;
   logic        hold_end;
   logic        update_over;
   logic [7:0]  update_committed;
@@ -120,6 +117,8 @@ module dequeue (
   logic [6:0]  sop_sent_cells_m1;
   logic [6:0]  tx_left;
   logic [2:0]  tx_left_prio;
+  logic [7:0]  tx_committed;
+  logic [2:0]  tx_committed_prio;
 
   // started frames waiting for the read engine
   logic [2:0]  d_prio [2];
@@ -195,7 +194,7 @@ module dequeue (
   // for that frame can follow.
   assign start_now = a_valid & hd_ready & fits & (d_cnt != 2'd2) & !start_valid & !a_hold;
   assign a_end = a_valid & !start_valid & !update_answer &
-                 (a_hold ? hold_end : ((hd_ready & !fits) | frames_none[a_prio] | (parked & (d_cnt == 2'd2))));
+                 ((hd_ready & !a_hold & !fits) | (a_hold ? hold_end : (frames_none[a_prio] | (parked & (d_cnt == 2'd2)))));
   assign a_load = (!a_valid | a_end) & (g_cnt != 2'd0);
 
   // credit writes
@@ -255,8 +254,6 @@ module dequeue (
         a_rem_cells <= 10'd0;
       end else if (start_now) begin
         a_rem_cells <= a_rem_cells + ~10'(hd_cells_m1);
-      end else if (pay_all) begin
-        a_rem_cells <= owed_left[9:0];
       end else if (pay_parked) begin
         a_rem_cells <= parked_left[9:0];
       end
@@ -283,7 +280,7 @@ module dequeue (
   // last frame that the revoked grant started is in in_flight. A grant ending in
   // that cycle reports a cycle later. If the written count covers every cell in
   // flight, all of them are charged to it. Otherwise only the frame already on
-  // fab_tx_ is, and the frames behind it are held and owed.
+  // fab_tx_ is, and the frames behind it are held.
   assign update_left = {1'b0, update_count} - {3'd0, in_flight[update_prio]};
   assign update_over = update_left[10];
   assign update_waiting = in_flight[update_prio] - update_committed;
@@ -578,20 +575,20 @@ module dequeue (
   // Held frames
   // A first beat of a held priority is loaded as parked, with fab_tx_valid low, and one
   // offered but not taken when the revoke arrives is withdrawn. A grant of a held
-  // priority waits only while nothing is parked, because the next held frame is then
-  // on its way and needs no grant to get there.
+  // priority pays for the parked frame of its priority and waits while nothing is
+  // parked, because the next held frame is then on its way and needs no grant to get
+  // there. No frame of a held priority starts, so the held frames left after a payment
+  // are its cells in flight less the frame on fab_tx_ and the one just paid.
   assign a_hold = hold[a_prio];
   assign a_pending = (update_seen | update_answer) & (update_prio == a_prio);
-  assign owed_left = {1'b0, a_rem_cells} - {3'd0, owed[a_prio]};
   assign parked_left = {1'b0, a_rem_cells} + ~{4'd0, tx_cells_m1};
-  assign owed_after = owed[a_prio] + ~{1'b0, tx_cells_m1};
-  assign pay_all = a_valid & a_hold & !a_pending & !owed_left[10];
-  assign pay_parked = a_valid & a_hold & !a_pending & !pay_all & parked & (fab_tx_prio == a_prio) & !parked_left[10];
-  assign hold_end = !a_pending & !pay_all & !pay_parked & (parked | (a_rem_cells == 10'd0));
+  assign pay_parked = a_valid & a_hold & !a_pending & parked & (fab_tx_prio == a_prio) & !parked_left[10];
+  assign held_after = in_flight[a_prio] - ((tx_committed_prio == a_prio) ? tx_committed : 8'd0) + ~{1'b0, tx_cells_m1};
+  assign hold_end = !a_pending & !pay_parked & (parked | (a_rem_cells == 10'd0));
 
   assign park_take = f_sop[f_rp[2:0]] & hold[f_prio[f_rp[2:0]]];
   assign retract = fab_tx_sop & update_seen & (update_prio == fab_tx_prio);
-  assign unpark = parked & (!hold[fab_tx_prio] | ((pay_all | pay_parked) & (a_prio == fab_tx_prio)));
+  assign unpark = parked & (!hold[fab_tx_prio] | pay_parked);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -608,22 +605,14 @@ module dequeue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hold <= '0;
-      for (int q = 0; q < 8; q++) begin
-        owed[q] <= 8'd0;
-      end
     end else begin
       for (int q = 0; q < 8; q++) begin
         if (credit_update & (grant_prio == 3'(q))) begin
           hold[q] <= 1'b1;
         end else if (update_answer & (update_prio == 3'(q))) begin
           hold[q] <= update_over & (update_waiting != 8'd0);
-          owed[q] <= update_over ? update_waiting : 8'd0;
-        end else if (pay_all & (a_prio == 3'(q))) begin
-          hold[q] <= 1'b0;
-          owed[q] <= 8'd0;
         end else if (pay_parked & (a_prio == 3'(q))) begin
-          hold[q] <= owed_after != 8'd0;
-          owed[q] <= owed_after;
+          hold[q] <= held_after != 8'd0;
         end
       end
     end
@@ -663,16 +652,9 @@ module dequeue (
     end
   end
 
-  // Cells of the written priority already on fab_tx_ when the answer is formed
-  always_comb begin
-    update_committed = 8'd0;
-    if (sop_sent) begin
-      if (sent_prio == update_prio) begin
-        update_committed = {1'b0, sop_sent_cells_m1} + 8'd1;
-      end
-    end else if (tx_left_prio == update_prio) begin
-      update_committed = {1'b0, tx_left};
-    end
-  end
+  // A first beat taken in the last cycle is not in tx_left yet
+  assign tx_committed = sop_sent ? {1'b0, sop_sent_cells_m1} + 8'd1 : {1'b0, tx_left};
+  assign tx_committed_prio = sop_sent ? sent_prio : tx_left_prio;
+  assign update_committed = (tx_committed_prio == update_prio) ? tx_committed : 8'd0;
 
 endmodule
