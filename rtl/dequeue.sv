@@ -520,15 +520,17 @@ module dequeue (
   logic tx_cell_end;
 
   // beats read and not yet sent, counted from the last read stage and from the first
+  // The count from the first stage adds that stage's beats to the other count rather than
+  // counting reads as they issue, which keeps the bank grant off the start rule's path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beats_near <= '0;
-      beats_read <= '0;
     end else begin
       beats_near <= beats_near + (m1_valid ? (m1_two ? 4'd2 : 4'd1) : 4'd0) - 4'(load & f_take);
-      beats_read <= beats_read + (e_issue ? (two_beats ? 4'd2 : 4'd1) : 4'd0) - 4'(load & f_take);
     end
   end
+
+  assign beats_read = beats_near + (m1_valid ? (m1_two ? 4'd2 : 4'd1) : 4'd0);
 
   // Start rule. Beats in the last read stage land in the buffer a cycle later and those in
   // the first stage two cycles later, so once two beats are in the buffer or the last stage,
