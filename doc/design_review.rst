@@ -9,7 +9,8 @@ C5. The change of the partition floorplan (south tier on the core's edge,
 run pfc_port-12) was reviewed the same way and added C6 to C11. The fabric
 output slice that the top gained after the RTL freeze reopened R5 and added
 R13, and a recount of the reset stages added R14. Reading the clock figures
-against the plan added R12 and R15. The state column says what
+against the plan added R12 and R15. Five defects shown at the block's pins
+on the RTL with the slice added C26 to C30. The state column says what
 has been run so far, and names the run. The testbench runs are those of the
 Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
 
@@ -654,3 +655,78 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
        158.7 ps at slow, against the -260 ps that the two-corner session of
        sulmona_pfc-10 read. The scan inputs' slack at the top's sign-off has not
        been read out.
+   * - C26
+     - Frames of 1 to 48 bytes back to back with ``fab_tx_ready`` high. The
+       egress register started a 42-byte frame with its first word buffered,
+       the second word waited on ``rel_block`` and then lost its bank to a
+       write, and ``fab_tx_valid`` fell for a cycle after beat 2.
+     - high
+     - A frame starts on ``fab_tx_`` only once all its beats, or six beats
+       of a longer frame, have been read. A frame of one word is written to
+       word 1 of its cell when the read wants word 0's bank, so a read loses
+       at most one cycle to writes.
+     - Testbench run ``gapless`` (in the twelfth run) and the monitor's gap
+       check in every run; ``make check-gapless-skew`` for the case below.
+     - open: ``gapless`` fails before the change and passes after it (run
+       bench-05), and frames of up to six beats cannot stop part way. A
+       longer frame still stops when its next cell's link word waits behind
+       the link memory's writes, with the free cells skewed to one parity
+       and frames of at most 16 bytes back to back: ``check-gapless-skew``
+       fails with a gap after beat 30 of an 8,320-byte frame. Bounding that
+       wait needs either a rule on which short frames the receive side may
+       refuse or a fetch of each frame's whole cell chain before it starts.
+   * - C27
+     - A 9,216-byte frame refused at its 72nd cell and three short frames
+       each cut after one cell kept the drop walker's job queue full, and
+       allocation was withheld for the whole port. Six good one-cell frames
+       were dropped for lack of a free cell with about 75 cells in use, and
+       ``INT_STATUS`` bit 9 was set.
+     - high
+     - Dropped frames wait for the walker in a chain kept in the link words
+       of their last cells, so a drop takes no queue space and allocation is
+       withheld only when no cell of the buffer is free.
+     - Testbench run ``free_cells``, with drops by admission on four ports
+       and by framing errors on the other four.
+     - passes: fails before the change and passes after it (run bench-05).
+       The Murphi model of the link manager still has the job queue and
+       does not model the chain.
+   * - C28
+     - A lossless priority returned to XON by hysteresis with 63 of its 84
+       headroom cells still counted, and the largest frame that the MAC then
+       sent found 21 headroom cells at the next XOFF and was dropped.
+     - high
+     - XON through the hysteresis rule only while the priority holds no
+       headroom cell. Releases take headroom cells first, so every XOFF finds
+       all of ``HEADROOM`` free. The interface, the plan and the reference
+       model state the rule.
+     - Testbench run ``headroom`` on all eight ports; the reference model's
+       test of the rule.
+     - passes: fails before the change and passes after it (run bench-05).
+       Setting ``LOSSLESS`` again while the priority still holds headroom
+       cells leaves its next XOFF only the rest of ``HEADROOM``, as the
+       interface says.
+   * - C29
+     - ``CREDIT`` written with 39 while a grant held all 300 credits of the
+       priority: all 120 frames left, and the count read 219 from the grant's
+       refund.
+     - high
+     - A write travels the grant path as a grant of zero bytes and revokes
+       the priority's grants in the partition. The partition answers with
+       the written value less the cells of frames already started, and the
+       frames started beyond it wait in the egress register until later
+       grants pay for them.
+     - Testbench run ``credit_write`` with written values of 39, 4 and 40.
+     - passes: fails before the change and passes after it (run bench-05).
+       The port's other priorities wait behind a held frame, only after a
+       write below what the port had started.
+   * - C30
+     - Powered up with the divider's enable and the ``ctrl_phase`` register
+       apart, each reset alone kept them apart, and ``ctrl_phase`` marked the
+       core edges between the control edges.
+     - high
+     - The phase register loads the enable's next value, so the two agree
+       from the first core edge after any start state.
+     - Testbench run ``ctrl_phase`` from random register values, and the
+       monitor's check in every run that the AXI outputs change only after
+       a marked edge.
+     - passes: fails before the change and passes after it (run bench-05).
