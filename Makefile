@@ -28,10 +28,11 @@ PORT_ORFS := $(CURDIR)/$(PORT)/orfs
 PORT_RESULTS := $(PORT_ORFS)/results/asap7/pfc_port/base
 PORT_VARS := $(PORT_ORFS)/objects/asap7/pfc_port/base/vars.tcl
 PORT_SDC ?= constraints/pfc_port.func.sdc
-PORT_STAGES := 2_floorplan 3_pdn 4_scan 5_gpl 6_stitch 7_dpl 8_cts 9_grt 9_repair 10_drt 10_eco
-# The final stage reads 10_drt.odb unless PORT_FINAL_FROM names 10_eco, the
-# post-route ECO.
-PORT_FINAL_FROM ?= 10_drt
+PORT_STAGES := 2_floorplan 3_pdn 4_scan 5_gpl 6_stitch 7_dpl 8_cts 9_grt 9_repair 10_drt 10_vt 10_eco
+# The final stage reads 10_vt.odb, the routed database with the Vt swaps of
+# the post-route ECO. PORT_FINAL_FROM = 10_drt skips them, and 10_eco names
+# the ECO that also buffers and routes again.
+PORT_FINAL_FROM ?= 10_vt
 
 ifeq ($(origin PORT_RTL), undefined)
   ifneq ($(wildcard designs/pfc_port.json),)
@@ -126,6 +127,20 @@ $(PORT)/10_eco_in.spef: $(PORT)/stamps/10_eco_in
 	$(PORT_STAGE_ENV) STAGE_IN=$(CURDIR)/$(PORT)/10_drt.odb STAGE_SPEF_OUT=$(CURDIR)/$@ \
 	  timeout 1h openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/common/extract.tcl \
 	  > $(PORT)/logs/10_eco_in.log 2>&1 || { tail -20 $(PORT)/logs/10_eco_in.log; exit 1; }
+
+# Vt swaps on the extraction, with every wire kept
+$(PORT)/stamps/10_vt: flow/pfc_port/10_vt.tcl $(PORT)/10_drt.odb flow/common/eco.tcl $(PORT)/10_eco_in.spef \
+    $(PORT_COMMON) content-check
+	@flow/common/stamp.sh $@ $(filter-out content-check,$^)
+
+$(PORT)/10_vt.odb: $(PORT)/stamps/10_vt
+	@mkdir -p $(PORT)/logs $(PORT)/reports
+	$(PORT_STAGE_ENV) STAGE_CORNERS="slow fast" STAGE_CLOCK_TREE=1 STAGE_SPEF=$(CURDIR)/$(PORT)/10_eco_in.spef \
+	  STAGE_IN=$(CURDIR)/$(PORT)/10_drt.odb STAGE_OUT=$(CURDIR)/$@ \
+	  /usr/bin/time -f "10_vt %e s" -o $(PORT)/logs/10_vt.time \
+	  timeout 1h openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/pfc_port/10_vt.tcl \
+	  > $(PORT)/logs/10_vt.log 2>&1 || { tail -20 $(PORT)/logs/10_vt.log; exit 1; }
+	@cat $(PORT)/logs/10_vt.time
 
 # The ECO's route can resume in a fresh session (flow/common/eco_stage.sh).
 $(PORT)/stamps/10_eco: flow/pfc_port/10_eco.tcl $(PORT)/10_drt.odb flow/common/eco.tcl flow/common/eco_route.tcl \
@@ -243,7 +258,7 @@ pfc_port-clean:
 sulmona_pfc-signoff: $(TOP)/final.gds pfc_port-views
 	signoff run -j $(NUM_CORES) --record signoff/sulmona_pfc.toml
 
-SIGNOFF_STEPS := pfc_port-signoff sulmona_pfc-signoff checks check-timing check-cases check-timing-cases
+SIGNOFF_STEPS := pfc_port-signoff sulmona_pfc-signoff checks check-gapless-skew check-timing check-cases check-timing-cases
 signoff:
 	@failed=""; for step in $(SIGNOFF_STEPS); do \
 	  echo "== make $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \

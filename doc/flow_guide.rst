@@ -101,6 +101,13 @@ from the floorplan, so its synthesis time is taken from run pfc_port-19.
      - Fill and decap, a via blockage inside the macros, detailed route.
      - 2,557 s on 14 threads
      - 4,272 s
+   * - 10_vt
+     - ``10_drt.odb``, its SPEF from ``extract.tcl`` (``10_eco_in.spef``)
+     - Setup repair against the extraction by Vt swaps alone, every wire
+       kept. The stage stops if a cell moved, appeared or changed its
+       outline.
+     - not in the flow then
+     - new in pfc_port-28
    * - 10_eco
      - ``10_drt.odb``, its SPEF from ``extract.tcl`` (``10_eco_in.spef``)
      - Delay stages for early boundary groups, repair against the
@@ -109,7 +116,8 @@ from the floorplan, so its synthesis time is taken from run pfc_port-19.
      - 3,980 s on 8 threads (run pfc_port-25)
      - not run
    * - final
-     - ``10_drt.odb``, or ``10_eco.odb`` with ``PORT_FINAL_FROM``
+     - ``10_vt.odb``, or ``10_drt.odb`` or ``10_eco.odb`` with
+       ``PORT_FINAL_FROM``
      - Final database, DEF, netlist, one SPEF for all corners, the abstract
        LEF with its supply straps cut into pieces.
      - 113 s
@@ -269,8 +277,9 @@ inputs, delete its stamp. That stage and all later ones then run. ``make
 three different sets of partition views that way, so hold only files that
 are known to match.
 
-``PORT_FINAL_FROM=10_eco`` makes the partition's final stage read the ECO
-database instead of ``10_drt.odb``. ``TOP_PORT_VIEWS`` chooses the
+The partition's final stage reads ``10_vt.odb``. ``PORT_FINAL_FROM=10_drt``
+skips the Vt swaps, and ``PORT_FINAL_FROM=10_eco`` reads the ECO that also
+buffers and routes again. ``TOP_PORT_VIEWS`` chooses the
 partition views that the top is built on:
 
 * ``provisional`` takes the ports from the partition's RTL and the pins
@@ -443,6 +452,16 @@ run is named.
      - Fill before routing, and a V4 blockage 48 nm inside each macro.
      - Run pfc_port-20 (M5 vias inside the macro edges). The router still
        placed such vias in pfc_port-21 and left one marker in pfc_port-22.
+   * - 10_vt
+     - Every Vt flavour of an ASAP7 cell has the same outline and pins, so
+       cells swapped to a faster flavour keep every wire, and the stage
+       needs no legalization or route. Its guard stops the stage on any
+       other change, and fails as it should when the repair may also size
+       cells up (nine cells resized on the global-route database of the
+       trial before pfc_port-28).
+     - The extraction reads about 100 ps worse than the global route on
+       nets beside the bank channels' mouths (C23), and buffers added there
+       after routing detour (run pfc_port-25).
    * - 10_eco
      - The repair runs on an extraction written in a session of its own.
        Every cell that the repair leaves as it was is locked while the new
@@ -451,7 +470,7 @@ run is named.
        keeps every buffer. A route stopped on a pin without access point
        resumes in a fresh session, and the incremental global route allows
        congestion so that it takes no wires off other nets. The stage is
-       not in the default flow (``PORT_FINAL_FROM=10_drt``): on
+       not in the default flow: on
        pfc_port-24 its route converged to 2 markers but the repair's
        channel nets detoured among the fixed wires and the extraction read
        -2,540 ps (run pfc_port-25).
