@@ -78,14 +78,19 @@ stays at 512 cells.
 - The Murphi models of the pause request protocol and of the link manager
   with its paired free lists, which both pass (`make model`), and the
   Python reference model, which releases a cell at the fabric slice.
-- The RTL of every unit of both levels, frozen at commit `0eb6bd7`, and the
+- The RTL of every unit of both levels, frozen at commit `0eb6bd7`, the
   fabric output slice added after the freeze (commit `f053ae1`, reason in
-  the Sulmona-PFC plan, Verification plan). The self-checking testbench
-  passes all eleven runs with the slice, line and branch coverage is
-  complete with one listed exclusion, and the mutant run catches 28 of 30
-  and 18 of 20 control mutants (run `bench-03`); four survivors are listed
-  there. The stall case `fabric_stall_occupancy` and the reset edges fail
-  on the RTL before the slice.
+  the Sulmona-PFC plan, Verification plan), and the changes for five
+  defects shown at the pins (design review C26 to C30, commits up to
+  `3a07533`). The self-checking testbench passes all twelve runs, the
+  twelfth holding one test of each defect, each of which fails on the RTL
+  before its change (run `bench-05`). On the RTL with the slice, line and
+  branch coverage was complete with one listed exclusion and the mutant run
+  caught 28 of 30 and 18 of 20 control mutants (run `bench-03`); four
+  survivors are listed there. Coverage and mutants with the twelfth run
+  are measured by CI only.
+- The four-state reset check of the RTL (`make check-xprop`, commit
+  `3a07533`).
 - The SLVT share and the partition's starting utilization (run
   `checks-06`). Each bad input of the netlist checks fails as expected
   (`make check-cases`, run `checks-05`).
@@ -114,8 +119,14 @@ stays at 512 cells.
 Each of these misses stands in `signoff/pending` with its figure, and the
 run records give the figures and causes in full.
 
-- The scan flush through every chain and the four-state reset check (RTL
-  and both final netlists) have not run on the delivered design. They last
+- A frame longer than six beats can still stop part way on `fab_tx_` when
+  its next cell's link word waits behind the link memory's writes, with the
+  free cells skewed to one parity and frames of at most 16 bytes back to
+  back (design review C26). `make check-gapless-skew` shows it and fails
+  (run `bench-05`). The interface states the limitation.
+
+- The scan flush through every chain and the four-state reset check of
+  both final netlists have not run on the delivered design. They last
   passed on `pfc_port-22` and `sulmona_pfc-10` (run `checks-06`), whose top
   has no fabric slices, and the partition's chains alone on `pfc_port-24`
   (run `checks-08`).
