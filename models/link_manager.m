@@ -14,13 +14,13 @@ const
   WALK_MAX: 2;
   BLOCK_AT: 3;
   WQD: 3;
-  JD: 2;
   -- cycles without a cell coming free while draining before it counts as a deadlock
   STALL_MAX: 12;
-  -- allocation stops while fewer than this many walker jobs are free
-  WALK_MARGIN: 2;
-  -- admission lets at most this many cells be in use
+  -- admission lets at most this many cells be in use, so at most this many dropped frames wait
   USE_MAX: 3;
+  -- cycles in a row that allocation may be withheld while a cell is free, taken by the
+  -- first cell after reset on its way through the cache
+  WITHHELD_MAX: 2;
   -- fault switches, all 0 for the design: BROKEN_WALK 1 returns a dropped frame's cells
   -- to the cache of its first cell's parity, READ_FIRST 1 lets reads pass queued link
   -- writes, BROKEN_PAIR 1 drops the second cell of a refill and 2 pushes it even while a
@@ -37,11 +37,13 @@ type
   prio_t: 0..NQ-1;
   len_t: 1..MAXC;
   idx_t: 0..MAXC-1;
-  word_t: record nc: cell_t; nf: cell_t; len: len_t; end;
+  -- A job word in a frame's last cell uses nc for the next dropped frame's first cell, nf for
+  -- its second, and len and q for its cell count and priority.
+  word_t: record nc: cell_t; nf: cell_t; len: len_t; q: prio_t; end;
   wqe_t: record cell: cell_t; w: word_t; end;
   kind_t: enum { K_FILL, K_HEAD, K_CHAIN, K_WALK };
   own_t: enum { O_HW, O_CACHE, O_LIST, O_PAIR, O_ALLOC, O_RX, O_QUEUED, O_REL, O_WALK };
-  job_t: record c0: cell_t; c1: cell_t; n: len_t; end;
+  job_t: record c0: cell_t; c1: cell_t; n: len_t; last: cell_t; q: prio_t; end;
 
   st_t: record
     -- parity and link word of each cell
@@ -83,10 +85,13 @@ type
     tc: array[prio_t] of cell_t;
     twd: array[prio_t] of word_t;
 
-    -- drop walker
-    jn: 0..JD;
-    je: array[0..JD-1] of job_t;
+    -- drop walker and the chain behind it
+    jcnt: 0..USE_MAX;
+    jmore: boolean;
+    jtail: cell_t;
+    jw: word_t;
     wbusy: boolean;
+    wprio: prio_t;
     wcur: cell_t;
     wnxt: cell_t;
     wnv: boolean;
@@ -137,6 +142,7 @@ type
     -- ghost state
     drain: boolean;
     stall: 0..STALL_MAX;
+    withheld: 0..WITHHELD_MAX;
     own: array[cell_t] of own_t;
     used: 0..NC;
     gq: array[cell_t] of prio_t;
@@ -144,6 +150,9 @@ type
     gidx: array[cell_t] of idx_t;
     gfn: array[prio_t] of 0..NC;
     gfe: array[prio_t] of array[0..NC-1] of cell_t;
+    gdn: 0..USE_MAX;
+    gde: array[0..USE_MAX-1] of cell_t;
+    gdl: array[0..USE_MAX-1] of len_t;
   end;
 
 var
@@ -317,11 +326,164 @@ begin
 end;
 
 function free_avail(): boolean;
-var pend: 0..JD + 1;
 begin
-  pend := S.jn;
-  if S.dr_v then pend := pend + 1; end;
-  return S.alloc_v & pend <= JD - WALK_MARGIN;
+  return S.alloc_v;
+end;
+
+-- a cell's link word as it will be once its write queue has drained
+function eff(c: cell_t): word_t;
+var w: word_t;
+begin
+  w := S.mem[c];
+  for i: 0..WQD-1 do
+    if i < S.wn[par(c)] then
+      if S.we[par(c)][i].cell = c then w := S.we[par(c)][i].w; end;
+    end;
+  end;
+  return w;
+end;
+
+-- Walk of the cells waiting for the walker, in the order it will return them: the frame in
+-- hand, the frames chained behind it through job words in last cells, and a drop not yet
+-- taken. It names every cell held for the walker once, frame by frame in drop order, and the
+-- chain ends at its tail register.
+function chain_ok(): boolean;
+var
+  seen: array[cell_t] of boolean;
+  n: 0..NC;
+  fr: 0..USE_MAX;
+  c: cell_t;
+  second: cell_t;
+  left: 0..MAXC;
+  w: word_t;
+  here: boolean;
+  first: boolean;
+  done: boolean;
+begin
+  if S.gdn != (S.wbusy ? S.jcnt + 1 : 0) + (S.dr_v ? 1 : 0) then return false; end;
+  if S.jmore != (S.jcnt > 0) then return false; end;
+  if !S.wbusy & S.jcnt > 0 then return false; end;
+  for x: cell_t do seen[x] := false; end;
+  n := 0;
+  fr := 0;
+
+  -- the walker's frame and the chain
+  if S.wbusy then
+    c := S.wcur;
+    left := S.wleft;
+    here := true;
+    first := false;
+    done := false;
+    while !done do
+      if S.own[c] != O_WALK | seen[c] then return false; end;
+      if S.gc0[c] != S.gde[fr] | S.gidx[c] != S.gdl[fr] - left then return false; end;
+      seen[c] := true;
+      n := n + 1;
+      if left >= 2 then
+        if here & S.wnv then
+          c := S.wnxt;
+        elsif first then
+          c := second;
+        elsif S.gidx[c] = 0 then
+          return false;
+        else
+          w := eff(c);
+          if isundefined(w.nc) then return false; end;
+          c := w.nc;
+        end;
+        left := left - 1;
+        first := false;
+      elsif fr = S.jcnt then
+        if c != S.jtail then return false; end;
+        done := true;
+      else
+        if here & S.wnv then
+          w := S.jw;
+          w.nc := S.wnxt;
+        else
+          w := eff(c);
+        end;
+        if isundefined(w.nc) | isundefined(w.len) | isundefined(w.q) then return false; end;
+        fr := fr + 1;
+        if w.nc != S.gde[fr] | w.len != S.gdl[fr] | w.q != S.gq[w.nc] then return false; end;
+        if w.len >= 2 then
+          if isundefined(w.nf) then return false; end;
+          second := w.nf;
+        end;
+        c := w.nc;
+        left := w.len;
+        first := true;
+      end;
+      here := false;
+    end;
+    fr := fr + 1;
+  end;
+
+  -- a drop on its way to the walker
+  if S.dr_v then
+    c := S.dr.c0;
+    left := S.dr.n;
+    if S.gdl[fr] != left | S.gde[fr] != c | S.gq[c] != S.dr.q then return false; end;
+    first := true;
+    done := false;
+    while !done do
+      if S.own[c] != O_WALK | seen[c] then return false; end;
+      if S.gc0[c] != S.gde[fr] | S.gidx[c] != S.gdl[fr] - left then return false; end;
+      seen[c] := true;
+      n := n + 1;
+      if left >= 2 then
+        if first then
+          c := S.dr.c1;
+        else
+          w := eff(c);
+          if isundefined(w.nc) then return false; end;
+          c := w.nc;
+        end;
+        left := left - 1;
+        first := false;
+      else
+        if c != S.dr.last then return false; end;
+        done := true;
+      end;
+    end;
+  end;
+
+  return n = count_own(O_WALK, 0) + count_own(O_WALK, 1);
+end;
+
+-- cells named by the cell writer, the frame lists, dequeue and the walker are not free
+function named_in_use(): boolean;
+begin
+  for q: prio_t do
+    if S.f[q] > 0 then
+      if S.own[S.tc[q]] != O_QUEUED then return false; end;
+      if S.hv[q] | S.hp[q] then
+        if S.own[S.hc[q]] != O_QUEUED then return false; end;
+      end;
+    end;
+  end;
+  if S.rx_open then
+    if S.own[S.rx_c0] != O_RX | S.own[S.rx_cur] != O_RX then return false; end;
+  end;
+  if S.cm_v then
+    if S.own[S.cm_c0] != O_QUEUED then return false; end;
+  end;
+  if S.ds_v then
+    if S.own[S.ds_c0] != O_QUEUED then return false; end;
+  end;
+  if S.dq_act then
+    if S.own[S.dq_cur] != O_QUEUED then return false; end;
+    if S.dq_nv then
+      if S.own[S.dq_nxt] != O_QUEUED then return false; end;
+    end;
+  end;
+  if S.rel_v then
+    if S.own[S.rel_c] != O_REL then return false; end;
+  end;
+  if S.wbusy then
+    if S.own[S.wcur] != O_WALK | S.own[S.jtail] != O_WALK then return false; end;
+  end;
+  return true;
 end;
 
 procedure wq_push(var N: st_t; c: cell_t; w: word_t);
@@ -396,7 +558,8 @@ begin
     S.hp[q] := false;
     S.gfn[q] := 0;
   end;
-  S.jn := 0;
+  S.jcnt := 0;
+  S.jmore := false;
   S.wbusy := false;
   S.rx_open := false;
   S.lw_v := false;
@@ -412,16 +575,19 @@ begin
   end;
   S.drain := false;
   S.stall := 0;
+  S.withheld := 0;
   S.used := 0;
+  S.gdn := 0;
 end;
 
 -- ra: cell writer action (0 idle, 1 allocate, 2 allocate and commit, 3 commit,
---     4 drop the frame)
+--     4 drop the frame, 5 drop it and allocate the first cell of a new frame of rq,
+--     6 as 5 and commit the new frame as one cell)
 -- da: dequeue action (bit 0 starts a frame of dqq, bit 1 finishes the current cell)
 -- A refused cell drops its frame at once, and the writer then only discards the rest of
 -- the frame, which the link manager sees as idle cycles, so refusal and a bad frame end
--- are the same choice.
-ruleset ra: 0..4; rq: prio_t; da: 0..3; dqq: prio_t do
+-- are the same choice. A new sop cuts the open frame with 5 or 6.
+ruleset ra: 0..6; rq: prio_t; da: 0..3; dqq: prio_t do
 rule "cycle"
   (S.drain -> (free_cells() < NC & ra = (S.rx_open ? 4 : 0) & rq = 0 &
                (da % 2 = 1) = (exists q: prio_t do drain_start(q) end) &
@@ -432,6 +598,7 @@ rule "cycle"
                          (S.rx_open -> (S.rx_n < MAXC & rq = 0)))) &
   (ra = 3 -> (S.rx_open & rq = 0)) &
   (ra = 4 -> (S.rx_open & rq = 0)) &
+  (ra >= 5 -> (S.rx_open & free_avail() & NC - free_cells() < USE_MAX)) &
   ((da % 2 = 1) -> (S.f[dqq] > 0 & S.hv[dqq] & !S.ds_v & !S.st_v)) &
   ((da % 2 = 0) -> dqq = 0) &
   ((da >= 2) -> (S.dq_act & !S.blk[par(S.dq_cur)] &
@@ -449,6 +616,7 @@ var
   alloc_pop: array[par_t] of boolean;
   c2: cell_t;
   walk_ret: boolean;
+  job_next: boolean;
   busy: array[par_t] of boolean;
   done: boolean;
   f: 0..NC;
@@ -457,8 +625,16 @@ var
   p: par_t;
 begin
   N := S;
-  take := (ra = 1 | ra = 2);
+  take := (ra = 1 | ra = 2 | ra >= 5);
   start := (da % 2 = 1);
+
+  -- allocation withheld while a cell is free
+  if free_avail() | free_count() = 0 then
+    N.withheld := 0;
+  else
+    assert S.withheld < WITHHELD_MAX "allocation withheld while a cell is free";
+    N.withheld := S.withheld + 1;
+  end;
 
   -- read responses
   for p: par_t do
@@ -480,9 +656,14 @@ begin
           undefine N.dq_cc;
           N.chain_busy := false;
         case K_WALK:
+          assert S.wbusy & S.wrb & !S.wnv "walker read data without a read";
           N.wnxt := S.rd[p].nc;
           N.wnv := true;
           N.wrb := false;
+          if S.wleft = 1 then
+            N.jw := S.rd[p];
+            undefine N.jw.nc;
+          end;
       end;
     end;
     N.rv[p] := false;
@@ -639,34 +820,6 @@ begin
     end;
   end;
 
-  -- walker takes a new job
-  if S.dr_v then
-    assert N.jn < JD "walker job queue overflow";
-    N.je[N.jn] := S.dr;
-    N.jn := N.jn + 1;
-  end;
-  if !S.wbusy & S.jn > 0 then
-    N.wbusy := true;
-    N.wcur := S.je[0].c0;
-    N.wleft := S.je[0].n;
-    N.wnv := S.je[0].n >= 2;
-    if S.je[0].n >= 2 then N.wnxt := S.je[0].c1; end;
-    N.wrb := false;
-    if BROKEN_WALK = 1 then N.wp := par(S.je[0].c0); end;
-    for i: 0..JD-2 do
-      if i + 1 < N.jn then
-        N.je[i] := N.je[i+1];
-      else
-        undefine N.je[i];
-      end;
-    end;
-    undefine N.je[JD-1];
-    N.jn := N.jn - 1;
-    if S.dr_v then
-      N.je[N.jn] := S.dr;
-    end;
-  end;
-
   -- cache push port: release, then walker, then high-water fill, then a refill's second cell
   for p: par_t do
     pushed[p] := false;
@@ -677,19 +830,52 @@ begin
     N.used := N.used - 1;
     pushed[par(S.rel_c)] := true;
   end;
+  -- The chain's last cell stays a cycle when a drop arrives, because the drop writes its job
+  -- word into that cell's link word.
   walk_ret := false;
-  if S.wbusy & (S.wleft = 1 | S.wnv) then
+  job_next := false;
+  if S.wbusy & ((S.wleft = 1 & !S.jmore & !S.dr_v) | S.wnv) then
     p := par(S.wcur);
     if BROKEN_WALK = 1 then p := S.wp; end;
     if !pushed[p] & S.cn[p] <= WALK_MAX then
-      assert S.own[S.wcur] = O_WALK "walker returns a cell it does not hold";
+      c := S.wcur;
+      assert S.own[c] = O_WALK "walker returns a cell it does not hold";
+      assert S.gdn > 0 & S.gc0[c] = S.gde[0] & S.gidx[c] = S.gdl[0] - S.wleft
+        "walker returns a cell out of turn";
+      assert S.gq[c] = S.wprio "walker returns a cell under the wrong priority";
       walk_ret := true;
       pushed[p] := true;
-      cache_push(N, p, S.wcur);
+      cache_push(N, p, c);
       N.used := N.used - 1;
       if S.wleft = 1 then
+        for i: 0..USE_MAX-2 do
+          if i + 1 < S.gdn then
+            N.gde[i] := S.gde[i+1];
+            N.gdl[i] := S.gdl[i+1];
+          else
+            undefine N.gde[i];
+            undefine N.gdl[i];
+          end;
+        end;
+        undefine N.gde[USE_MAX-1];
+        undefine N.gdl[USE_MAX-1];
+        N.gdn := S.gdn - 1;
+      end;
+      if S.wleft = 1 & S.jmore then
+        -- next frame of the chain, from the job word
+        job_next := true;
+        N.wcur := S.wnxt;
+        N.wprio := S.jw.q;
+        N.wleft := S.jw.len;
+        N.wnv := S.jw.len >= 2;
+        if S.jw.len >= 2 then N.wnxt := S.jw.nf; else undefine N.wnxt; end;
+        N.wrb := false;
+        undefine N.jw;
+        if BROKEN_WALK = 1 then N.wp := par(S.wnxt); end;
+      elsif S.wleft = 1 then
         N.wbusy := false;
         undefine N.wcur; undefine N.wnxt; undefine N.wleft; undefine N.wp;
+        undefine N.wprio; undefine N.jtail;
         N.wnv := false;
       else
         N.wcur := S.wnxt;
@@ -735,6 +921,37 @@ begin
       end;
     end;
   end;
+
+  -- drops: an idle walker takes the frame at once, a busy one gets it chained
+  if S.dr_v then
+    if !S.wbusy then
+      N.wbusy := true;
+      N.wprio := S.dr.q;
+      N.wcur := S.dr.c0;
+      N.wleft := S.dr.n;
+      N.wnv := S.dr.n >= 2;
+      if S.dr.n >= 2 then N.wnxt := S.dr.c1; end;
+      N.wrb := false;
+      if BROKEN_WALK = 1 then N.wp := par(S.dr.c0); end;
+    else
+      assert !S.lw_v "job word and intra-frame link write in one cycle";
+      assert S.own[S.jtail] = O_WALK "job word for a cell outside the chain";
+      undefine wr;
+      wr.nc := S.dr.c0;
+      if S.dr.n >= 2 then wr.nf := S.dr.c1; end;
+      wr.len := S.dr.n;
+      wr.q := S.dr.q;
+      wq_push(N, S.jtail, wr);
+      if !job_next then N.jcnt := S.jcnt + 1; end;
+      cover "two frames chained behind the walker" S.jcnt = 1;
+    end;
+    N.jtail := S.dr.last;
+  elsif job_next then
+    N.jcnt := S.jcnt - 1;
+  end;
+  N.jmore := (S.dr_v & S.wbusy) | (S.jmore & !(job_next & S.jcnt = 1));
+  cover "chain's last cell held for a drop"
+    S.wbusy & S.wleft = 1 & !S.jmore & S.dr_v & S.cn[par(S.wcur)] <= WALK_MAX;
 
   -- free-cell skew, a cycle late
   N.skew := S.skew + (S.freed[0] ? 1 : 0) - (S.freed[1] ? 1 : 0)
@@ -856,7 +1073,13 @@ begin
         busy[p] := true;
       end;
     end;
-    if !busy[p] & S.wbusy & !S.wnv & S.wleft >= 2 & !S.wrb & par(S.wcur) = p & !walk_ret then
+    if !busy[p] & S.wbusy & !S.wnv & (S.wleft >= 2 | S.jmore) & !S.wrb & par(S.wcur) = p then
+      assert !walk_ret "walker reads the cell it returns";
+      for i: 0..WQD-1 do
+        if i < S.wn[p] then
+          assert S.we[p][i].cell != S.wcur "walker reads a link word before it is written";
+        end;
+      end;
       N.rv[p] := true;
       N.rk[p] := K_WALK;
       N.rd[p] := rdw(S.wcur);
@@ -873,14 +1096,33 @@ begin
   N.lw_v := false; undefine N.lw_cell; undefine N.lw_nxt;
   N.cm_v := false; undefine N.cm_q; undefine N.cm_c0; undefine N.cm_w;
   N.dr_v := false; undefine N.dr;
+  if ra >= 4 then
+    N.dr_v := true;
+    N.dr.c0 := S.rx_c0;
+    N.dr.n := S.rx_n;
+    if S.rx_n >= 2 then N.dr.c1 := S.rx_c1; end;
+    N.dr.last := S.rx_cur;
+    N.dr.q := S.rx_q;
+    for x: cell_t do
+      if S.own[x] = O_RX then
+        N.own[x] := O_WALK;
+        N.gc0[x] := S.rx_c0;
+      end;
+    end;
+    N.gde[N.gdn] := S.rx_c0;
+    N.gdl[N.gdn] := S.rx_n;
+    N.gdn := N.gdn + 1;
+  end;
   if take then
     c := S.alloc_c;
-    if !S.rx_open then
+    if !S.rx_open | ra >= 5 then
       N.rx_open := true;
       N.rx_q := rq;
       N.rx_n := 1;
       N.rx_c0 := c;
+      undefine N.rx_c1;
       N.gidx[c] := 0;
+      N.gq[c] := rq;
     else
       if S.rx_n = 1 then
         N.rx_c1 := c;
@@ -891,11 +1133,11 @@ begin
       end;
       N.rx_n := S.rx_n + 1;
       N.gidx[c] := S.rx_n;
+      N.gq[c] := S.rx_q;
     end;
     N.rx_cur := c;
-    if S.rx_open then N.gq[c] := S.rx_q; else N.gq[c] := rq; end;
   end;
-  if ra = 2 | ra = 3 then
+  if ra = 2 | ra = 3 | ra = 6 then
     N.cm_v := true;
     N.cm_q := N.rx_q;
     N.cm_c0 := N.rx_c0;
@@ -910,20 +1152,9 @@ begin
     end;
     N.gfe[N.rx_q][N.gfn[N.rx_q]] := N.rx_c0;
     N.gfn[N.rx_q] := N.gfn[N.rx_q] + 1;
+    cover "commit in the cycle of a drop" ra = 6;
   end;
-  if ra = 4 then
-    N.dr_v := true;
-    N.dr.c0 := S.rx_c0;
-    N.dr.n := S.rx_n;
-    if S.rx_n >= 2 then N.dr.c1 := S.rx_c1; end;
-    for x: cell_t do
-      if N.own[x] = O_RX then
-        N.own[x] := O_WALK;
-        undefine N.gq[x]; undefine N.gidx[x];
-      end;
-    end;
-  end;
-  if ra = 2 | ra = 3 | ra = 4 then
+  if ra = 2 | ra = 3 | ra = 4 | ra = 6 then
     N.rx_open := false;
     undefine N.rx_q; undefine N.rx_n; undefine N.rx_c0; undefine N.rx_c1; undefine N.rx_cur;
     N.rx_n := 0;
@@ -1028,7 +1259,18 @@ invariant "cells in use counted"
   S.used = NC - free_count();
 
 invariant "drained buffer holds every cell free"
-  (S.drain & free_cells() = NC) -> (S.jn = 0 & !S.wbusy & !S.dq_act & !S.ds_v & !S.rel_v);
+  (S.drain & free_cells() = NC) -> (!S.jmore & !S.wbusy & !S.dr_v & !S.dq_act & !S.ds_v & !S.rel_v);
+
+-- drop chain: every dropped cell waits once, in drop order, and only for the walker
+invariant "drop chain walk"
+  chain_ok();
+
+invariant "cells in use are not free"
+  named_in_use();
+
+-- a drop never withholds a cell: allocation is offered whenever the register holds one
+invariant "allocation withheld with a cell in the register"
+  S.alloc_v -> free_avail();
 
 -- paths that must stay reachable
 cover "second cell of a refill parked"
@@ -1036,3 +1278,6 @@ cover "second cell of a refill parked"
 
 cover "free list of two words"
   S.llen[0] = 4 | S.llen[1] = 4;
+
+cover "frame of three cells walked with another chained"
+  S.wbusy & S.jmore & S.gdl[0] = 3;
