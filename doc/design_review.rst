@@ -688,8 +688,10 @@ Sulmona-PFC plan, Verification plan, on the RTL of the trial netlist.
      - Testbench run ``free_cells``, with drops by admission on four ports
        and by framing errors on the other four.
      - passes: fails before the change and passes after it (run bench-05).
-       The Murphi model of the link manager still has the job queue and
-       does not model the chain.
+       The Murphi model of the link manager checks the chain cycle by cycle
+       (``make model``, no error in 1,251,705 states): every dropped cell
+       returns once, in drop order, and allocation is never withheld more
+       than two cycles while a cell is free.
    * - C28
      - A lossless priority returned to XON by hysteresis with 63 of its 84
        headroom cells still counted, and the largest frame that the MAC then

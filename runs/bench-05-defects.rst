@@ -62,6 +62,11 @@ started frame's next link read waits 25 to 111 cycles, depending on the
 skew. The start rule and the bank steering bound the other holds of a read
 (at most one cycle on a bank). It stands in ``signoff/pending``.
 
-Not run here: the mutants and coverage with the new run (CI runs both), the
-four-state check on netlists, and the Murphi model of the link manager,
-which still has the drop walker's job queue rather than the chain.
+The Murphi model of the link manager now has the chain in place of the
+job queue (commit ``2b025f2``). Rumur on two threads::
+
+  No error found.
+  1251705 states, 3605596 rules fired in 165s.
+
+Not run here: the mutants and coverage with the new run (CI runs both), and
+the four-state check on netlists.
