@@ -52,7 +52,10 @@ set_placement_padding -instances [get_cells sram_clock_buffer_*] -left 0 -right 
 # read-data nets at the bank channels' mouths, whose pins the detailed
 # router could not reach cleanly (1,346 markers after 12 passes, at the
 # channel beside g_bank[5].u_low).
-repair_timing -setup -setup_margin $setup_margin(grt)
+#
+# No buffer is removed: the router's incremental update lost the pin of a
+# removed buffer's net (GRT-0703) on the first move of run pfc_port-28.
+repair_timing -setup -setup_margin $setup_margin(grt) -skip_buffer_removal
 set before [hold_buffer_count]
 repair_hold $hold_margin
 puts $summary "hold buffers         [expr {[hold_buffer_count] - $before}]"
