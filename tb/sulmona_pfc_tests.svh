@@ -2163,18 +2163,14 @@
   // CREDIT written while a grant holds every credit of the count, with 118 frames of one cell
   // still queued behind the two in the output stage. From the write on, at most the written count
   // may leave besides those two, and the count then reads what was written less what left after it.
-  task automatic credit_write_port(int k);
+  task automatic credit_write_port(int k, int round, int written);
     /*verilator no_inline_task*/
     int q;
-    int written;
     int base;
     int sent;
     int reads;
     logic [31:0] data;
-    int values [3];
-    values = '{39, 4, 40};
-    q = (k + 2) % PRIOS;
-    written = values[k % 3];
+    q = (k + 2 + round) % PRIOS;
     fabric_returns[k][q] = 1'b0;
     stall_mode[k] = 3;
     load_credit(k, q, 300);
@@ -2210,18 +2206,26 @@
     drain(k);
   endtask
 
+  // Every port takes each written value in turn, one below the cells it has
+  // started among them, on a different priority each round.
   task automatic test_credit_write();
     /*verilator no_inline_task*/
-    for (int k = 0; k < PORTS; k++) begin
-      running++;
-      fork
-        automatic int port = k;
-        begin
-          credit_write_port(port);
-          running--;
-        end
-      join_none
+    int values [3];
+    values = '{39, 4, 40};
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < PORTS; k++) begin
+        running++;
+        fork
+          automatic int port = k;
+          automatic int written = values[(k + round) % 3];
+          automatic int r = round;
+          begin
+            credit_write_port(port, r, written);
+            running--;
+          end
+        join_none
+      end
+      wait_running();
     end
-    wait_running();
     check_all_credits();
   endtask
