@@ -2206,18 +2206,17 @@
     drain(k);
   endtask
 
-  // Every port takes each written value in turn, one below the cells it has
-  // started among them, on a different priority each round.
+  // Two rounds write 39 or 40, which cover the cells that the port has
+  // started, and eight more write 4, below them, so that every port and
+  // priority meets a write it must hold frames for.
   task automatic test_credit_write();
     /*verilator no_inline_task*/
-    int values [3];
-    values = '{39, 4, 40};
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 10; round++) begin
       for (int k = 0; k < PORTS; k++) begin
         running++;
         fork
           automatic int port = k;
-          automatic int written = values[(k + round) % 3];
+          automatic int written = (round < 2) ? 39 + (k + round) % 2 : 4;
           automatic int r = round;
           begin
             credit_write_port(port, r, written);
