@@ -68,5 +68,41 @@ job queue (commit ``2b025f2``). Rumur on two threads::
   No error found.
   1251705 states, 3605596 rules fired in 165s.
 
-Not run here: the mutants and coverage with the new run (CI runs both), and
-the four-state check on netlists.
+Mutants and coverage
+--------------------
+
+Line and branch coverage of both levels passes with the twelve runs (the
+top's 906 points with its one listed exclusion, and the partition's).
+
+The first mutant run on this RTL caught 25 of 30 (83.3%, at least 85%):
+an inverted ``update_waiting != 0`` in port 2's hold logic survived, since
+``credit_write`` wrote a value below the started cells on three ports only.
+Source-level, the same inversion on every port fails the test, so the
+netlist mutant sits in the copy of one priority. The test now writes 4 on
+every port and priority (ten rounds), and the run on commit ``107948d``::
+
+  PASS  mutants      2 of 2 items passed, 1101 s
+
+catches 26 of 30 and 14 of 20 control mutants. Survivors, each still owed
+a better test:
+
+======  =================================================================
+Number  Mutant
+======  =================================================================
+11      ``axi_lite_slave.sv:93``, ``state[1]`` stuck at 1 in the
+        ``TAKE_READ`` compare, in the logic of ``access_write``
+14      ``reg_bridge.sv:54``, ``start`` inverted as the load condition of
+        ``req_wdata``; the slave holds its write data stable through the
+        access, so the register takes the same value a cycle later
+20      ``sram_256x32.sv:11``, a link macro's ``ce`` stuck at 1 (port 4)
+22      ``clock_gate.sv:9``, the control clock gate's test enable stuck at
+        0, which only scan shift uses
+98      ``dequeue.sv:229``, ``a_load`` stuck at 1 in the grant cells
+104     ``admission.sv:306``, ``thr_ahead`` inverted
+105     ``admission.sv:302``, ``excess`` stuck at 0
+107     ``cell_writer.sv:94``, ``cells != 0`` stuck at 1 in ``cut``
+108     ``dequeue.sv:388``, ``last_cell_word`` stuck at 0 in ``need_nv``
+109     ``cell_writer.sv:104``, ``!beat_valid`` stuck at 1 in ``dropping``
+======  =================================================================
+
+Not run here: the four-state check on netlists.
