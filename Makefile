@@ -102,7 +102,7 @@ $(PORT)/$(1).odb: $(PORT)/stamps/$(1)
 	@mkdir -p $(PORT)/logs $(PORT)/reports
 	$(PORT_STAGE_ENV) $(4) STAGE_IN=$(CURDIR)/$(2) STAGE_OUT=$(CURDIR)/$$@ \
 	  /usr/bin/time -f "$(1) %e s" -o $(PORT)/logs/$(1).time \
-	  timeout 2h openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/pfc_port/$(1).tcl \
+	  timeout 3h openroad -threads $(NUM_CORES) -no_init -no_splash -exit flow/pfc_port/$(1).tcl \
 	  > $(PORT)/logs/$(1).log 2>&1 || { tail -20 $(PORT)/logs/$(1).log; exit 1; }
 	@cat $(PORT)/logs/$(1).time
 endef

@@ -57,8 +57,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The markers level off at the macros' pin edges by the twentieth pass (10 in
+# run pfc_port-27, 6 to 8 in pfc_port-28), and in pfc_port-28 the 53rd
+# pass, on stubborn tiles, ran for over 25 minutes until the stage's time
+# limit stopped it. So the route ends after 30 passes.
 detailed_route -output_drc $reports/drt_violations.rpt -drc_report_iter_step 10 \
-  -droute_end_iter 64 -verbose 1 -save_guide_updates
+  -droute_end_iter 30 -verbose 1 -save_guide_updates
 
 check_antennas -report_file $reports/drt_antennas.rpt
 
