@@ -29,10 +29,11 @@ PORT_RESULTS := $(PORT_ORFS)/results/asap7/pfc_port/base
 PORT_VARS := $(PORT_ORFS)/objects/asap7/pfc_port/base/vars.tcl
 PORT_SDC ?= constraints/pfc_port.func.sdc
 PORT_STAGES := 2_floorplan 3_pdn 4_scan 5_gpl 6_stitch 7_dpl 8_cts 9_grt 9_repair 10_drt 10_vt 10_eco
-# The final stage reads 10_vt.odb, the routed database with the Vt swaps of
-# the post-route ECO. PORT_FINAL_FROM = 10_drt skips them, and 10_eco names
-# the ECO that also buffers and routes again.
-PORT_FINAL_FROM ?= 10_vt
+# The final stage reads 10_drt.odb. PORT_FINAL_FROM = 10_vt adds the Vt
+# swaps against the extraction, which crash on a routed database in this
+# OpenROAD (signal 11 in the global router's callback on the first swap, run
+# pfc_port-28), and 10_eco names the ECO that also buffers and routes again.
+PORT_FINAL_FROM ?= 10_drt
 
 ifeq ($(origin PORT_RTL), undefined)
   ifneq ($(wildcard designs/pfc_port.json),)

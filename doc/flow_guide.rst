@@ -105,9 +105,9 @@ from the floorplan, so its synthesis time is taken from run pfc_port-19.
      - ``10_drt.odb``, its SPEF from ``extract.tcl`` (``10_eco_in.spef``)
      - Setup repair against the extraction by Vt swaps alone, every wire
        kept. The stage stops if a cell moved, appeared or changed its
-       outline.
+       outline. Not in the default flow, see below.
      - not in the flow then
-     - new in pfc_port-28
+     - crashed on its first swap
    * - 10_eco
      - ``10_drt.odb``, its SPEF from ``extract.tcl`` (``10_eco_in.spef``)
      - Delay stages for early boundary groups, repair against the
@@ -116,7 +116,7 @@ from the floorplan, so its synthesis time is taken from run pfc_port-19.
      - 3,980 s on 8 threads (run pfc_port-25)
      - not run
    * - final
-     - ``10_vt.odb``, or ``10_drt.odb`` or ``10_eco.odb`` with
+     - ``10_drt.odb``, or ``10_vt.odb`` or ``10_eco.odb`` with
        ``PORT_FINAL_FROM``
      - Final database, DEF, netlist, one SPEF for all corners, the abstract
        LEF with its supply straps cut into pieces.
@@ -277,9 +277,9 @@ inputs, delete its stamp. That stage and all later ones then run. ``make
 three different sets of partition views that way, so hold only files that
 are known to match.
 
-The partition's final stage reads ``10_vt.odb``. ``PORT_FINAL_FROM=10_drt``
-skips the Vt swaps, and ``PORT_FINAL_FROM=10_eco`` reads the ECO that also
-buffers and routes again. ``TOP_PORT_VIEWS`` chooses the
+The partition's final stage reads ``10_drt.odb``. ``PORT_FINAL_FROM=10_vt``
+adds the Vt swaps against the extraction, and ``PORT_FINAL_FROM=10_eco``
+reads the ECO that also buffers and routes again. ``TOP_PORT_VIEWS`` chooses the
 partition views that the top is built on:
 
 * ``provisional`` takes the ports from the partition's RTL and the pins
@@ -458,7 +458,10 @@ run is named.
        needs no legalization or route. Its guard stops the stage on any
        other change, and fails as it should when the repair may also size
        cells up (nine cells resized on the global-route database of the
-       trial before pfc_port-28).
+       trial before pfc_port-28). On a routed database the first swap
+       crashes in the global router's callback (signal 11 in
+       ``GRouteDbCbk::instItermsDirty``, run pfc_port-28), with or without
+       routing layers set, so the stage is not in the default flow.
      - The extraction reads about 100 ps worse than the global route on
        nets beside the bank channels' mouths (C23), and buffers added there
        after routing detour (run pfc_port-25).

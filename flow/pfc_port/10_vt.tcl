@@ -9,8 +9,10 @@
 source $::env(FLOW_DIR)/common/stage.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
 
+# No routing layers are set: with the global router set up on the routed
+# database, the first swap crashed in its callback (GRouteDbCbk, signal 11,
+# run pfc_port-28), and this stage routes nothing.
 set reports $::env(STAGE_REPORTS)
-set_routing_layers -signal $signal_layers -clock $clock_layers
 set_propagated_clock [all_clocks]
 
 set summary [open $reports/vt_summary.txt w]
