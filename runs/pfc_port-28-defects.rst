@@ -34,7 +34,9 @@ Stage       Time      Result
 9_repair    85 s      second try, see below; read back -2.6 ps before the
                       repair, +16.1 ps and hold +6.0 ps at fast after it on the
                       estimate, 143 hold buffers
-10_drt      7,203 s   stopped by the stage's two-hour limit, see below
+10_drt      7,203 s   first try stopped by the stage's two-hour limit, see below
+10_drt      3,885 s   second try, 30 passes on 14 threads: 14 markers
+10_vt       100 s     crashed on its first swap, see below
 ==========  ========  ==========================================================
 
 The repair stage
@@ -60,3 +62,40 @@ limit of two hours stopped it (exit 124) without writing a database. The
 mutant runs of the testbench shared the machine on three threads for its
 first 70 minutes. The route now ends after 30 passes, and a stage may take
 three hours.
+
+The second route ended after its 30 passes with 14 markers (3,885 s, 35 GB
+at its peak), all at the macros' pin edges: 7 M4 shorts (three of them to
+VDD or VSS, at ``g_bank[3].u_low`` ``rdata[66]`` and ``g_bank[7].u_low``
+``rdata[60]``), 3 cut shorts, 3 spacing and 1 cut-spacing marker, at
+``g_bank[1]``, ``g_bank[3]``, ``g_bank[4]`` and ``g_bank[7]``. It is the
+class of pfc_port-23, -24 and -27 (9 markers there after 64 passes).
+
+Extraction and the Vt stage
+---------------------------
+
+The extraction of the routed database (``10_eco_in.spef``, a session of its
+own), read by the Vt stage over both corners::
+
+  routed       slow     setup WNS  -100.1  TNS   -1522.5  hold WNS    16.0  TNS      0.0
+  routed       fast     setup WNS    63.3  TNS       0.0  hold WNS    -2.4  TNS     -3.1
+  slew violations      616
+
+Against pfc_port-27 the worst setup miss is 18.7 ps smaller and the total
+is an eighth (140 endpoints, -1,522 ps, against -11,874 ps), with the worst
+path now into ``u_port_regs.reg_rsp_rdata[30]``; the slew pins went from
+401 to 616. The extraction still reads about 100 ps worse than the global
+route (C23).
+
+The Vt stage (``repair_timing -sequence vt_swap``) started on the 140
+endpoints and crashed on its first swap::
+
+  Signal 11 received
+   2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+   3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+   4# odb::dbInst::swapMaster(odb::dbMaster*)
+
+The same stage had swapped 8 cells on the trial's global-route database
+without trouble. Without ``set_routing_layers`` it crashed the same way, so
+the global router's callback on a routed database is the cause, and the
+stage is left out of the default flow. The final stage reads
+``10_drt.odb``.

@@ -57,3 +57,5 @@ bench-04,1cd7540 (RTL f053ae1),both,testbench build with bench coverage and muta
 pfc_port-27,cdc517e (RTL 0eb6bd7),pfc_port,detailed route + final extraction,-118.8,-11874.3,-2.7,0,9,,"rebuilt from synthesis: fab_tx_ready budget 800 ps, repair stage with setup and hold only and the changed nets routed incrementally; global route -17.8 ps (TNS -35.8), repaired -17.8 ps with hold met at FF on the route's estimate; first try with slew repairs stopped at 1,346 markers after 12 passes at the channel mouths; extraction -118.8 ps at SS through a placement repeater's 63.8 fF net beside the channel mouths, 401 slew pins, 9 markers at macro read-data pins"
 ci-02,3ce42a5,both,CI from a fresh clone,,,,,,,"13 of 13 steps passed in 1,429 s with the top's flow on 6 threads beside it; flow lane 1,417 s on 2 threads and mutants 1,107 s on 7 set the length; bench, coverage and partition lanes under 6 minutes after the bench build fix"
 sulmona_pfc-15,cdc517e (RTL f053ae1),sulmona_pfc,detailed route,-18.4,-122.1,6.0,0,0,,"on pfc_port-27 final views: top registers 552.2 ps mean against the partitions' 555.6 ps at the tree stage; global route -19.0 ps; hold +6.0 ps at fast after 37 buffers; three clock_tap_1 leaves at 71.6 to 79.2 ps of clock slew on the tree estimate; detailed route 0 violations in 2,327 s on 9 threads; not extracted"
+bench-05,107948d,both,"RTL bench, coverage, mutants",,,,,,,"five defects at the pins (C26 to C30): twelfth run with one test each, failing before the changes; 15 of 15 bench items, rx 108.84 and tx 108.81 Gb/s, pause latency 6; coverage passes on both levels; mutants 26 of 30 and 14 of 20 control after credit_write covered every port and priority (25 of 30 before); check-gapless-skew fails as listed"
+pfc_port-28,e9d31f6 (RTL 3a07533),pfc_port,detailed route + extraction,-100.1,-1522.5,-2.4,0,14,,"RTL of the five changes, 58,043 cells; global route -9.4 ps, repaired +16.1 ps with hold met on the estimate after the repair stopped once on GRT-0703 (now no buffer removal); first detailed route stopped by the two-hour limit in pass 53, second ended after 30 passes with 14 markers at macro pin edges; extraction -100.1 ps at SS on 140 endpoints, 616 slew pins; the Vt stage crashed on its first swap (signal 11 in the global router's callback)"

@@ -24,32 +24,38 @@ drawn by `flow/common/render_units.py` from the final databases.
 
 ## Targets and measured results
 
-**The design is not signed off.** Neither level has given SIGNOFF PASS. The
-partition's latest sign-off run, on the final database of `pfc_port-27`,
-ended SIGNOFF FAIL with 24 checks passed, LVS failed on one short at a macro
-pin edge (the pending row for it was written while the run went on) and
-routing, slack and electrical open, and the top's (`sulmona_pfc-13`, on the views of
-`pfc_port-24`) ended SIGNOFF OPEN with 26 checks passed and slack, clocks,
+**The design is not signed off.** Neither level has given SIGNOFF PASS, and
+neither has been signed off on the current RTL, which carries the changes
+for five defects found at the pins (design review C26 to C30). The
+partition has been laid out again on it (run `pfc_port-28`, flow of commit
+`e9d31f6`, RTL `3a07533`): its detailed route ended with 14 markers at the
+macros' pin edges and its extraction reads -100.1 ps of setup at SS on 140
+endpoints ([runs/pfc_port-28-defects.rst](runs/pfc_port-28-defects.rst)).
+The top has not been rebuilt on the current RTL. Its latest sign-off run
+(`sulmona_pfc-13`, on the views of `pfc_port-24`) is of the RTL before the
+changes and ended SIGNOFF OPEN with 26 checks passed and slack, clocks,
 electrical and the partition's verdict open.
 
-The partition's figures come from run `pfc_port-27` (flow of commit
-`cdc517e`, RTL frozen at `0eb6bd7`) and its sign-off
-([runs/pfc_port-27-rebuild.rst](runs/pfc_port-27-rebuild.rst)). The top's
+The partition's sign-off figures below come from run `pfc_port-27` (flow of
+commit `cdc517e`, RTL frozen at `0eb6bd7`, before the five changes) and its
+sign-off ([runs/pfc_port-27-rebuild.rst](runs/pfc_port-27-rebuild.rst)),
+except where a row names `pfc_port-28`. The top's
 come from run `sulmona_pfc-13` (flow of `34a3365` to the detailed route and
 `6c8d6a3` for its fast-corner ECO, RTL with the fabric slice `f053ae1`, on
 the final views of `pfc_port-24`) and its sign-off run
 ([runs/sulmona_pfc-13-eco.rst](runs/sulmona_pfc-13-eco.rst)), with the
 slow-corner ECO of run `sulmona_pfc-14`. The project's own checks come from
-runs `checks-06` to `checks-08`, on earlier layouts, the testbench figures from run `bench-03`
-on the RTL with the fabric slice (commit `f053ae1`). Each row names its run,
-and the run records in `runs/` tell how each figure came about.
+runs `checks-06` to `checks-08`, on earlier layouts, and the testbench
+figures from run `bench-05` on the current RTL (commit `3a07533`). Each row
+names its run, and the run records in `runs/` tell how each figure came
+about.
 
 | Target | Limit | Measured | Where |
 |---|---|---|---|
-| Receive rate, slowest port | at least 108.7 Gb/s | 108.84 Gb/s | bench run `workload` on the RTL with the fabric slice (run `bench-03`) |
-| Transmit rate, slowest port | at least 108.7 Gb/s | 108.82 Gb/s | bench run `workload` on the RTL with the fabric slice (run `bench-03`) |
-| Pause request latency | at most 6 cycles | 6 cycles | bench run `pause` (run `bench-03`) |
-| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -118.8 ps (338 endpoints), outputs -42.5 ps (2 endpoints); top -39.9 ps (19 endpoints, the pause-ready inputs), fabric outputs met | sign-off runs `pfc_port-27`, `sulmona_pfc-13` |
+| Receive rate, slowest port | at least 108.7 Gb/s | 108.84 Gb/s | bench run `workload` (run `bench-05`) |
+| Transmit rate, slowest port | at least 108.7 Gb/s | 108.81 Gb/s | bench run `workload` (run `bench-05`) |
+| Pause request latency | at most 6 cycles | 6 cycles | bench run `pause` (run `bench-05`) |
+| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition on the current RTL -100.1 ps (140 endpoints) at the flow's extraction (`pfc_port-28`, not signed off); before the changes -118.8 ps (338 endpoints), outputs -42.5 ps (2 endpoints); top -39.9 ps (19 endpoints, the pause-ready inputs), fabric outputs met | sign-off runs `pfc_port-27`, `sulmona_pfc-13` |
 | Hold at SS and FF | no negative slack | partition -9.6 ps at FF on 8 MAC receive input paths; top -1.6 ps at FF on one register-pipe scan path after the fast-corner ECO (-15.1 ps on 101 endpoints in `sulmona_pfc-12`) | sign-off runs `pfc_port-27`, `sulmona_pfc-13` |
 | Static IR drop, top | 1.7% per rail | VDD 0.56%, VSS 0.54% (3.92% in `sulmona_pfc-10`) | sign-off run `sulmona_pfc-13` |
 | Insertion delay | 595 ps core, 714 ps control | flat, extracted, SS: core_clk up to 765.7 ps, ctrl_clk 778.4 ps | `make check-clock` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
@@ -131,14 +137,21 @@ run records give the figures and causes in full.
   has no fabric slices, and the partition's chains alone on `pfc_port-24`
   (run `checks-08`).
 
+- Both levels on the current RTL. The partition's layout `pfc_port-28`
+  has setup -100.1 ps at SS (140 endpoints, TNS -1,522 ps), hold -2.4 ps
+  at FF and 616 slew pins at the flow's extraction, and 14 router markers
+  at the macros' pin edges, three of them shorts to a supply rail. The
+  top has not been rebuilt on it, so the top's flow, its sign-off and the
+  own checks of both final netlists are still to run.
 - Partition setup (-118.8 ps at SS, 338 endpoints), two `deq_done_prio`
   outputs (-42.5 ps), hold (-9.6 ps at FF on 8 MAC receive inputs) and
   slew (401 pins), run `pfc_port-27`. The global route met all but one
   endpoint (-17.8 ps) with hold met, and the repair after it now routes
   only the nets it changed, but the detailed router's wire still costs
-  about 100 ps on nets beside the bank channels' mouths (C23). The
-  post-route ECO, which repairs slew and setup on the extraction, was not
-  run on this database.
+  about 100 ps on nets beside the bank channels' mouths (C23), in
+  `pfc_port-28` as well. The post-route ECO that buffers was not run on
+  either database, and the one that only swaps Vt flavours crashes on a
+  routed database (run record `pfc_port-28`).
 - Partition routing and LVS: 9 router markers at the macros' read-data pin
   edges (`g_bank[2].u_low`, `g_bank[6].u_low` and `u_high`), one of them
   an M4 short of `g_bank[2].u_low.rdata[35]` to VDD that LVS reports. The
