@@ -65,7 +65,7 @@ about.
 | Partition starting utilization | 54% | 53.9% | `make check-util` on the scan database of `pfc_port-19` |
 | Channels between partitions | at most 12 um | 10 um | top floorplan, commit `af3f189` |
 | Static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition VDD 0.43%, VSS 0.39% | sign-off run `pfc_port-27` |
-| Scan | every chain shifts | open: not run on the delivered design; last passed on `pfc_port-22` and `sulmona_pfc-10`, before the fabric slices (36 chains, 62,714 flops) | `make check-scan`, run `checks-06` |
+| Scan | every chain shifts | partition: 4 chains, 7,309 flops on `pfc_port-28` (run `checks-09`); top: open, last passed on `sulmona_pfc-10` before the fabric slices (run `checks-06`) | `make check-scan` |
 | Global route against OpenRCX | within 5% | total capacitance +0.2% (partition), -3.5% (top); per layer up to +33.6% (M2, partition) and +83.8% (M5, top, small totals); path delay error up to 14.1% and 21.7%: fails | `make check-correlation` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
 | Stage margins hold after routing | every path | 237 partition and 5 top endpoints lose their margin (88 and 280 in `checks-06`) | `make check-margin` (run `checks-07`) |
 | Size | about 207,000 instances planned | about 554,000 placed instances | run `trial-01` |
@@ -131,11 +131,11 @@ run records give the figures and causes in full.
   back (design review C26). `make check-gapless-skew` shows it and fails
   (run `bench-05`). The interface states the limitation.
 
-- The scan flush through every chain and the four-state reset check of
-  both final netlists have not run on the delivered design. They last
-  passed on `pfc_port-22` and `sulmona_pfc-10` (run `checks-06`), whose top
-  has no fabric slices, and the partition's chains alone on `pfc_port-24`
-  (run `checks-08`).
+- The top's scan flush and the four-state reset check of both final
+  netlists have not run on the delivered design, since the top has not
+  been rebuilt on the current RTL. They last passed on `pfc_port-22` and
+  `sulmona_pfc-10` (run `checks-06`), whose top has no fabric slices. The
+  partition's own 4 chains pass on `pfc_port-28` (run `checks-09`).
 
 - Both levels on the current RTL. The partition's layout `pfc_port-28`
   has setup -100.1 ps at SS (140 endpoints, TNS -1,522 ps), hold -2.4 ps
