@@ -61,8 +61,8 @@ about.
 | Insertion delay | 595 ps core, 714 ps control | flat, extracted, SS: core_clk up to 765.7 ps, ctrl_clk 778.4 ps | `make check-clock` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
 | Skew per domain | at most 100 ps | flat, extracted, SS: core_clk 117.8 ps (trunk 27.9, partition 80.1), ctrl_clk 2.6 ps | `make check-clock` (run `checks-07`) |
 | Port register skew (partition) | 5% of the period, 58.8 ps | 49.8 ps, none of the port registers over | sign-off run `pfc_port-27` |
-| SLVT share | at most 35% of instances | partition 5.9% of all placed cells (8.1% of logic cells), top 10.7% (20.7%) | `make check-slvt` on the final databases of `pfc_port-24` (run `checks-08`) and `sulmona_pfc-10` (run `checks-06`) |
-| Partition starting utilization | 54% | 53.9% | `make check-util` on the scan database of `pfc_port-19` |
+| SLVT share | at most 35% of instances | partition 6.4% of all placed cells (8.6% of logic cells), top 10.7% (20.7%) | `make check-slvt` on the final databases of `pfc_port-28` (run `checks-09`) and `sulmona_pfc-10` (run `checks-06`) |
+| Partition starting utilization | 54% | 53.9% | `make check-util` on the scan database of `pfc_port-28` (run `checks-09`) |
 | Channels between partitions | at most 12 um | 10 um | top floorplan, commit `af3f189` |
 | Static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition VDD 0.43%, VSS 0.39% | sign-off run `pfc_port-27` |
 | Scan | every chain shifts | partition: 4 chains, 7,309 flops on `pfc_port-28` (run `checks-09`); top: open, last passed on `sulmona_pfc-10` before the fabric slices (run `checks-06`) | `make check-scan` |
