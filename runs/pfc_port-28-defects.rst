@@ -99,3 +99,6 @@ without trouble. Without ``set_routing_layers`` it crashed the same way, so
 the global router's callback on a routed database is the cause, and the
 stage is left out of the default flow. The final stage reads
 ``10_drt.odb``.
+
+The pictures ``runs/pfc_port_units.png`` and ``runs/pfc_port_metals.png``
+are drawn from this run's final database by ``flow/common/render_units.py``.

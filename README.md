@@ -16,7 +16,7 @@ Close-ups of the strip's centre show its cells by unit
 ([runs/sulmona_pfc_centre_units.png](runs/sulmona_pfc_centre_units.png)) and
 its wires by metal group
 ([runs/sulmona_pfc_centre_metals.png](runs/sulmona_pfc_centre_metals.png)).
-The partition of run `pfc_port-27`, with its SRAM tiers north and south and
+The partition of run `pfc_port-28`, with its SRAM tiers north and south and
 the middle band between them, is drawn by unit with its clock tree in
 [runs/pfc_port_units.png](runs/pfc_port_units.png) and by metal group in
 [runs/pfc_port_metals.png](runs/pfc_port_metals.png). The pictures are
@@ -97,9 +97,9 @@ stays at 512 cells.
   are measured by CI only.
 - The four-state reset check of the RTL (`make check-xprop`, commit
   `3a07533`).
-- The SLVT share and the partition's starting utilization (run
-  `checks-06`). Each bad input of the netlist checks fails as expected
-  (`make check-cases`, run `checks-05`).
+- The SLVT share and the partition's starting utilization (runs
+  `checks-06` and `checks-09`). Each bad input of the netlist checks fails
+  as expected (`make check-cases`, run `checks-05`).
 - The constraints of both levels in both modes, with the partition's
   `fab_tx_*` outputs budgeted against the slice. `signoff run --early`
   passes in CI on the partition's placed database and on the top's
