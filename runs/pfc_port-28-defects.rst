@@ -102,3 +102,52 @@ stage is left out of the default flow. The final stage reads
 
 The pictures ``runs/pfc_port_units.png`` and ``runs/pfc_port_metals.png``
 are drawn from this run's final database by ``flow/common/render_units.py``.
+
+Sign-off
+--------
+
+``signoff run signoff/pfc_port.toml -j 10 --record`` on the final database,
+beside the top's synthesis and placement on 5 threads, about 32 minutes::
+
+  SIGNOFF FAIL pfc_port (not signed off): 22 passed; failed: rtl, goals; open: routing, lvs, slack, electrical
+
+======================  ============================================================
+Check                   Result
+======================  ============================================================
+slack                   setup -100.1 ps at SS (115 of 16,910 endpoints, 1.573 ns in
+                        all), worst into ``u_port_regs.reg_rsp_rdata[30]``; outputs
+                        met; hold -1.1 ps at FF on ``mac_rx_data[94]`` (2 endpoints)
+electrical              607 slew pins at SS, 280 at TT, 253 at FF
+routing                 the 14 router markers
+lvs                     2 shorts, ``g_bank[3].u_low.rdata[66]`` to VSS and
+                        ``g_bank[7].u_low.rdata[60]`` to VDD, on V4
+rtl                     4,254 of 6,430 registers' next states differ, 4,016 of them
+                        behind registers that the check pairs with nothing (see
+                        below)
+goals                   die area 58,930 um2 (at most 58,800)
+clocks                  port register skew 43.1, 47.5 and 54.5 ps at SS, TT, FF
+                        (at most 58.8 ps)
+ir                      VDD 0.40%, VSS 0.33% (at most 0.8%)
+bench, gatesim,         pass; mutants catch 27 of 30 and 19 of 20 control in the
+coverage, mutants,      partition's own draw
+equiv, drc, power
+======================  ============================================================
+
+The ``rtl`` check leaves 940 RTL registers and 886 netlist registers
+unpaired. Among them is every word but the first of the unpacked arrays in
+admission and pause generation: the netlist names ``occ`` as one
+flattened word, ``u_admission.occ[0][0]`` to ``[0][79]``, where the RTL has
+``occ[0..7][0..9]``. The 238 paired registers that differ are all fed by
+such words. The testbench passes on this netlist from three random starts
+and from all ones, and ``equiv`` passes. Whether the check passed on the same
+arrays in pfc_port-27 was not looked up, and the cause of the naming was not
+traced.
+
+The die grew because the floorplan sizes the core for 54% starting
+utilization from the synthesized cells, and the five changes added 3,657
+cells. Holding the die at the goal would put the starting utilization at
+about 54.2%.
+
+The pending rows for routing, LVS, slack and slew were written before the
+run. Those for ``rtl`` and ``goals`` were written after it, so the verdict
+is FAIL rather than OPEN.

@@ -1,20 +1,20 @@
 name,figure,value
-pfc_port,bench_cycles,24409
+pfc_port,bench_cycles,24551
 pfc_port,bench_pause_latency_cycles,6
 pfc_port,bench_rx_gbps,108.84
-pfc_port,bench_tx_gbps,108.82
-pfc_port,cell_area_um2,7600.76
-pfc_port,core_area_um2,56683.1
-pfc_port,die_area_um2,58203.3
+pfc_port,bench_tx_gbps,108.81
+pfc_port,cell_area_um2,7965
+pfc_port,core_area_um2,57402.9
+pfc_port,die_area_um2,58930.1
 pfc_port,excepted_endpoints,0
 pfc_port,exceptions,2
-pfc_port,hold_slack_ns,-0.00961
+pfc_port,hold_slack_ns,-0.001056
 pfc_port,period_ns,1.176
-pfc_port,power_mw,106.995
-pfc_port,setup_slack_ns,-0.118802
-pfc_port,synth_cells,54386
-pfc_port,timed_endpoints,33910
-pfc_port,wire_length_um,968416
+pfc_port,power_mw,107.181
+pfc_port,setup_slack_ns,-0.100103
+pfc_port,synth_cells,58043
+pfc_port,timed_endpoints,34638
+pfc_port,wire_length_um,975503
 sulmona_pfc,bench_cycles,24409
 sulmona_pfc,bench_pause_latency_cycles,6
 sulmona_pfc,bench_rx_gbps,108.84

@@ -28,18 +28,20 @@ drawn by `flow/common/render_units.py` from the final databases.
 neither has been signed off on the current RTL, which carries the changes
 for five defects found at the pins (design review C26 to C30). The
 partition has been laid out again on it (run `pfc_port-28`, flow of commit
-`e9d31f6`, RTL `3a07533`): its detailed route ended with 14 markers at the
-macros' pin edges and its extraction reads -100.1 ps of setup at SS on 140
-endpoints ([runs/pfc_port-28-defects.rst](runs/pfc_port-28-defects.rst)).
+`e9d31f6`, RTL `3a07533`), and its sign-off run ended SIGNOFF FAIL with 22
+checks passed: the `rtl` check (registers of unpacked arrays unpaired by
+name) and the die-area goal (58,930 against 58,800 um2) failed, and
+routing (14 markers at the macros' pin edges), LVS (two of them, shorts to
+a supply), slack (-100.1 ps at SS on 115 endpoints) and slew (607 pins)
+are open ([runs/pfc_port-28-defects.rst](runs/pfc_port-28-defects.rst)).
 The top has not been rebuilt on the current RTL. Its latest sign-off run
 (`sulmona_pfc-13`, on the views of `pfc_port-24`) is of the RTL before the
 changes and ended SIGNOFF OPEN with 26 checks passed and slack, clocks,
 electrical and the partition's verdict open.
 
-The partition's sign-off figures below come from run `pfc_port-27` (flow of
-commit `cdc517e`, RTL frozen at `0eb6bd7`, before the five changes) and its
-sign-off ([runs/pfc_port-27-rebuild.rst](runs/pfc_port-27-rebuild.rst)),
-except where a row names `pfc_port-28`. The top's
+The partition's figures come from run `pfc_port-28` and its sign-off,
+except where a row names `pfc_port-27` (flow of commit `cdc517e`, RTL
+frozen at `0eb6bd7`, before the five changes). The top's
 come from run `sulmona_pfc-13` (flow of `34a3365` to the detailed route and
 `6c8d6a3` for its fast-corner ECO, RTL with the fabric slice `f053ae1`, on
 the final views of `pfc_port-24`) and its sign-off run
@@ -55,16 +57,16 @@ about.
 | Receive rate, slowest port | at least 108.7 Gb/s | 108.84 Gb/s | bench run `workload` (run `bench-05`) |
 | Transmit rate, slowest port | at least 108.7 Gb/s | 108.81 Gb/s | bench run `workload` (run `bench-05`) |
 | Pause request latency | at most 6 cycles | 6 cycles | bench run `pause` (run `bench-05`) |
-| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition on the current RTL -100.1 ps (140 endpoints) at the flow's extraction (`pfc_port-28`, not signed off); before the changes -118.8 ps (338 endpoints), outputs -42.5 ps (2 endpoints); top -39.9 ps (19 endpoints, the pause-ready inputs), fabric outputs met | sign-off runs `pfc_port-27`, `sulmona_pfc-13` |
-| Hold at SS and FF | no negative slack | partition -9.6 ps at FF on 8 MAC receive input paths; top -1.6 ps at FF on one register-pipe scan path after the fast-corner ECO (-15.1 ps on 101 endpoints in `sulmona_pfc-12`) | sign-off runs `pfc_port-27`, `sulmona_pfc-13` |
+| Setup at 850 MHz, SS, 5% OCV, 35 ps | no negative slack | partition -100.1 ps (115 endpoints), outputs met; top, before the changes, -39.9 ps (19 endpoints, the pause-ready inputs), fabric outputs met | sign-off runs `pfc_port-28`, `sulmona_pfc-13` |
+| Hold at SS and FF | no negative slack | partition -1.1 ps at FF on 2 MAC receive input paths; top -1.6 ps at FF on one register-pipe scan path after the fast-corner ECO (-15.1 ps on 101 endpoints in `sulmona_pfc-12`) | sign-off runs `pfc_port-28`, `sulmona_pfc-13` |
 | Static IR drop, top | 1.7% per rail | VDD 0.56%, VSS 0.54% (3.92% in `sulmona_pfc-10`) | sign-off run `sulmona_pfc-13` |
 | Insertion delay | 595 ps core, 714 ps control | flat, extracted, SS: core_clk up to 765.7 ps, ctrl_clk 778.4 ps | `make check-clock` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
 | Skew per domain | at most 100 ps | flat, extracted, SS: core_clk 117.8 ps (trunk 27.9, partition 80.1), ctrl_clk 2.6 ps | `make check-clock` (run `checks-07`) |
-| Port register skew (partition) | 5% of the period, 58.8 ps | 49.8 ps, none of the port registers over | sign-off run `pfc_port-27` |
+| Port register skew (partition) | 5% of the period, 58.8 ps | 54.5 ps at FF (43.1 at SS), none of the port registers over | sign-off run `pfc_port-28` |
 | SLVT share | at most 35% of instances | partition 6.4% of all placed cells (8.6% of logic cells), top 10.7% (20.7%) | `make check-slvt` on the final databases of `pfc_port-28` (run `checks-09`) and `sulmona_pfc-10` (run `checks-06`) |
 | Partition starting utilization | 54% | 53.9% | `make check-util` on the scan database of `pfc_port-28` (run `checks-09`) |
 | Channels between partitions | at most 12 um | 10 um | top floorplan, commit `af3f189` |
-| Static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition VDD 0.43%, VSS 0.39% | sign-off run `pfc_port-27` |
+| Static IR drop | 2.5% per rail (0.8% partition, 1.7% top) | partition VDD 0.40%, VSS 0.33% | sign-off run `pfc_port-28` |
 | Scan | every chain shifts | partition: 4 chains, 7,309 flops on `pfc_port-28` (run `checks-09`); top: open, last passed on `sulmona_pfc-10` before the fabric slices (run `checks-06`) | `make check-scan` |
 | Global route against OpenRCX | within 5% | total capacitance +0.2% (partition), -3.5% (top); per layer up to +33.6% (M2, partition) and +83.8% (M5, top, small totals); path delay error up to 14.1% and 21.7%: fails | `make check-correlation` on `pfc_port-23` and `sulmona_pfc-12` (run `checks-07`) |
 | Stage margins hold after routing | every path | 237 partition and 5 top endpoints lose their margin (88 and 280 in `checks-06`) | `make check-margin` (run `checks-07`) |
@@ -137,27 +139,31 @@ run records give the figures and causes in full.
   `sulmona_pfc-10` (run `checks-06`), whose top has no fabric slices. The
   partition's own 4 chains pass on `pfc_port-28` (run `checks-09`).
 
-- Both levels on the current RTL. The partition's layout `pfc_port-28`
-  has setup -100.1 ps at SS (140 endpoints, TNS -1,522 ps), hold -2.4 ps
-  at FF and 616 slew pins at the flow's extraction, and 14 router markers
-  at the macros' pin edges, three of them shorts to a supply rail. The
-  top has not been rebuilt on it, so the top's flow, its sign-off and the
-  own checks of both final netlists are still to run.
-- Partition setup (-118.8 ps at SS, 338 endpoints), two `deq_done_prio`
-  outputs (-42.5 ps), hold (-9.6 ps at FF on 8 MAC receive inputs) and
-  slew (401 pins), run `pfc_port-27`. The global route met all but one
-  endpoint (-17.8 ps) with hold met, and the repair after it now routes
-  only the nets it changed, but the detailed router's wire still costs
-  about 100 ps on nets beside the bank channels' mouths (C23), in
-  `pfc_port-28` as well. The post-route ECO that buffers was not run on
-  either database, and the one that only swaps Vt flavours crashes on a
-  routed database (run record `pfc_port-28`).
-- Partition routing and LVS: 9 router markers at the macros' read-data pin
-  edges (`g_bank[2].u_low`, `g_bank[6].u_low` and `u_high`), one of them
-  an M4 short of `g_bank[2].u_low.rdata[35]` to VDD that LVS reports. The
-  router drops onto the macros' east pin edges inside the via blockage, as
-  in `pfc_port-23` and `-24`, and routing the marker nets again did not
-  clear it there.
+- The top on the current RTL: it has not been rebuilt on `pfc_port-28`'s
+  views, so its flow, its sign-off and the own checks of both final
+  netlists are still to run.
+- Partition setup (-100.1 ps at SS, 115 endpoints), hold (-1.1 ps at FF on
+  2 MAC receive inputs) and slew (607 pins), sign-off run `pfc_port-28`.
+  The global route read -9.4 ps and the repair +16.1 ps on its estimate,
+  but the detailed router's wire still costs about 100 ps on nets beside
+  the bank channels' mouths (C23). The post-route ECO that buffers was not
+  run, and the one that only swaps Vt flavours crashes on a routed
+  database (run record `pfc_port-28`).
+- Partition routing and LVS: 14 router markers at the macros' pin edges
+  (`g_bank[1]`, `g_bank[3]`, `g_bank[4]` and `g_bank[7]`), two of them V4
+  shorts of read-data nets to VSS and VDD that LVS reports. The router
+  drops onto the macros' pin edges inside the via blockage, as in
+  `pfc_port-23`, `-24` and `-27`, and routing the marker nets again did
+  not clear it there.
+- The partition's `rtl` check: 4,254 of 6,430 registers read as
+  differing from the RTL, 4,016 of them behind registers that the check
+  pairs with nothing, among them the words of the unpacked arrays in
+  admission and pause generation, which the netlist names as one flattened
+  word. The testbench passes on the final netlist (gatesim) and `equiv`
+  passes; the cause has not been traced.
+- The partition's die area, 58,930 um2 against the goal of 58,800 um2: the
+  floorplan sizes the core for 54% starting utilization from the
+  synthesized cells, and the five changes added 3,657 cells.
 - Top sign-off (run `sulmona_pfc-13`, with the slow-corner ECO of
   `sulmona_pfc-14` and a partial sign-off on it, both on the views of
   `pfc_port-24`): setup -39.9 ps on the pause-ready inputs (8 endpoints),
