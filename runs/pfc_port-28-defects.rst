@@ -151,3 +151,8 @@ about 54.2%.
 The pending rows for routing, LVS, slack and slew were written before the
 run. Those for ``rtl`` and ``goals`` were written after it, so the verdict
 is FAIL rather than OPEN.
+
+After the run, the floorplan holds the core at the tallest height inside the
+die-area goal. Run alone on this run's synthesized netlist, it gives a die
+of 224.316 by 261.9 um (58,748 um2) at 54.1% starting utilization, with the
+middle band at 69.33 um. No layout has been built with it yet.

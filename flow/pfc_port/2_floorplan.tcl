@@ -99,6 +99,18 @@ for {set i 0} {$i < 4} {incr i} {
 }
 set core_height [snap [expr {$area / $utilization / $core_width}] $row_height]
 
+# The specification's die-area goal is 58,800 um2, set at 54% on the frozen
+# RTL. Sized at 54% on the RTL with the five later changes the die came to
+# 58,930 um2 (run pfc_port-28), so the core keeps the tallest height inside
+# the goal and the starting utilization rises a little above 54%.
+set die_area_goal 58800.0
+set height_goal [expr {floor(($die_area_goal / ($core_width + 2 * $margin_x) - $margin_y - $margin_south)
+                             / $row_height + 1e-9) * $row_height}]
+if {$core_height > $height_goal} {
+  puts [format "Floorplan: core height %.3f um held at %.3f um by the die-area goal" $core_height $height_goal]
+  set core_height $height_goal
+}
+
 # bands
 # The south tier stands on the core's south edge, so the MAC-side units share
 # the middle band with the rest of the logic and talk to it without crossing
