@@ -162,8 +162,10 @@ run records give the figures and causes in full.
   word. The testbench passes on the final netlist (gatesim) and `equiv`
   passes; the cause has not been traced.
 - The partition's die area, 58,930 um2 against the goal of 58,800 um2: the
-  floorplan sizes the core for 54% starting utilization from the
-  synthesized cells, and the five changes added 3,657 cells.
+  floorplan sized the core for 54% starting utilization from the
+  synthesized cells, and the five changes added 3,657 cells. The floorplan
+  now holds the die inside the goal (58,748 um2 at 54.1% on the same
+  netlist), and no layout has been built with it yet.
 - Top sign-off (run `sulmona_pfc-13`, with the slow-corner ECO of
   `sulmona_pfc-14` and a partial sign-off on it, both on the views of
   `pfc_port-24`): setup -39.9 ps on the pause-ready inputs (8 endpoints),
