@@ -269,9 +269,9 @@ to a cache folder (`ln -s /path/to/cache build`).
 |---|---|---|
 | `make ci` from a fresh clone | 24 min, with the top's flow on 6 threads beside it | commit `3ce42a5`, run `ci-02` |
 | Verilator build of the bench | about 100 s at 1 thread (10 s verilation, 90 s compile) | run `bench-04` |
-| Partition, global placement to the final stage | 101 min on 8 threads, detailed route on 14 | run `pfc_port-22` |
+| Partition, synthesis to the final stage | 114 min: 47 min on 12 threads to the repair, 65 min of detailed route and 2 min of final stage on 14 | run `pfc_port-28` (second route) |
 | Top, synthesis to detailed route | 87 min on 8 threads | run `sulmona_pfc-10` |
-| Partition sign-off run | 49 and 50 min, beside the top's build | sign-off runs of `pfc_port-22` |
+| Partition sign-off run | 32 min at 10 jobs, beside the top's synthesis and placement on 5 threads | sign-off run of `pfc_port-28` |
 | Top sign-off run | 57 min at 14 jobs | sign-off run of `sulmona_pfc-10` |
 | ECO re-route of the partition | stopped unfinished after 70 min on 10 threads | run `pfc_port-22-eco` |
 
