@@ -59,3 +59,4 @@ ci-02,3ce42a5,both,CI from a fresh clone,,,,,,,"13 of 13 steps passed in 1,429 s
 sulmona_pfc-15,cdc517e (RTL f053ae1),sulmona_pfc,detailed route,-18.4,-122.1,6.0,0,0,,"on pfc_port-27 final views: top registers 552.2 ps mean against the partitions' 555.6 ps at the tree stage; global route -19.0 ps; hold +6.0 ps at fast after 37 buffers; three clock_tap_1 leaves at 71.6 to 79.2 ps of clock slew on the tree estimate; detailed route 0 violations in 2,327 s on 9 threads; not extracted"
 bench-05,107948d,both,"RTL bench, coverage, mutants",,,,,,,"five defects at the pins (C26 to C30): twelfth run with one test each, failing before the changes; 15 of 15 bench items, rx 108.84 and tx 108.81 Gb/s, pause latency 6; coverage passes on both levels; mutants 26 of 30 and 14 of 20 control after credit_write covered every port and priority (25 of 30 before); check-gapless-skew fails as listed"
 pfc_port-28,e9d31f6 (RTL 3a07533),pfc_port,detailed route + extraction,-100.1,-1522.5,-2.4,0,14,,"RTL of the five changes, 58,043 cells; global route -9.4 ps, repaired +16.1 ps with hold met on the estimate after the repair stopped once on GRT-0703 (now no buffer removal); first detailed route stopped by the two-hour limit in pass 53, second ended after 30 passes with 14 markers at macro pin edges; extraction -100.1 ps at SS on 140 endpoints, 616 slew pins; the Vt stage crashed on its first swap (signal 11 in the global router's callback)"
+sulmona_pfc-16,e9d31f6 (RTL 3a07533),sulmona_pfc,hold stages (9_hold_slow),18.0,0.0,6.0,0,,,"on pfc_port-28 final views: top registers 548.9 ps mean against the partitions' 556.3 ps at the tree stage; global route +18.0 ps (-19.0 in sulmona_pfc-15); 36 hold buffers at fast to +6.0 ps, +21.2 ps at slow; detailed route, extraction, ECOs and sign-off not reached in the session"
