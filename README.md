@@ -34,7 +34,8 @@ name) and the die-area goal (58,930 against 58,800 um2) failed, and
 routing (14 markers at the macros' pin edges), LVS (two of them, shorts to
 a supply), slack (-100.1 ps at SS on 115 endpoints) and slew (607 pins)
 are open ([runs/pfc_port-28-defects.rst](runs/pfc_port-28-defects.rst)).
-The top has not been rebuilt on the current RTL. Its latest sign-off run
+The top's rebuild on the current RTL (run `sulmona_pfc-16`) reached its
+hold stages and has not been signed off. Its latest sign-off run
 (`sulmona_pfc-13`, on the views of `pfc_port-24`) is of the RTL before the
 changes and ended SIGNOFF OPEN with 26 checks passed and slack, clocks,
 electrical and the partition's verdict open.
@@ -139,9 +140,11 @@ run records give the figures and causes in full.
   `sulmona_pfc-10` (run `checks-06`), whose top has no fabric slices. The
   partition's own 4 chains pass on `pfc_port-28` (run `checks-09`).
 
-- The top on the current RTL: it has not been rebuilt on `pfc_port-28`'s
-  views, so its flow, its sign-off and the own checks of both final
-  netlists are still to run.
+- The top on the current RTL: its rebuild on `pfc_port-28`'s views (run
+  `sulmona_pfc-16`) reached its hold stages with +18.0 ps of setup at the
+  global route and hold met at both corners, but its detailed route,
+  extraction, ECOs and sign-off, and the own checks of both final
+  netlists, are still to run.
 - Partition setup (-100.1 ps at SS, 115 endpoints), hold (-1.1 ps at FF on
   2 MAC receive inputs) and slew (607 pins), sign-off run `pfc_port-28`.
   The global route read -9.4 ps and the repair +16.1 ps on its estimate,
